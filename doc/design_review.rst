@@ -1,0 +1,141 @@
+Loiblpass-BWM design review
+===========================
+
+The block's plan was reviewed against the specification's requirements by
+working concrete cases through it, and the table keeps each finding that
+held (R rows from the first reading, S rows from a second).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The record writer needs up to 16 cycles for 16 records after a wrap.
+       Monitor 15's fixed sum goes on counting for up to 8 drain slots of the
+       new window (128 requests, 32,640 bytes), or restarts before its
+       record is written.
+     - major
+     - At the wrap each monitor's fixed sums, with the updates still in the
+       bank pipeline, are copied into a closed-window register with one
+       timestamp, and the fixed sums restart. The writer reads only the
+       closed-window registers.
+     - ``window_wrap`` run, full traffic on all 16 monitors across several
+       wraps at L = 64
+   * - R2
+     - A pre-counter that is cleared when drained loses the match of its
+       drain cycle. One match per cycle then counts 15 of 16 records, and
+       the workload shows 7.5 records per cycle.
+     - major
+     - In its drain slot the pre-counter hands over its count and loads the
+       increment of the same edge.
+     - ``workload`` run (``FIGURE records_per_cycle`` = 8) and
+       ``drain_slots`` run
+   * - R3
+     - The tap to pre-counter latency was stated two ways, so the model and
+       the RTL could credit a record near a tick to different buckets.
+     - minor
+     - The latency is fixed as capture, compare register, pre-counter. A
+       record counts in the bucket current at its drain, up to 18 cycles
+       after capture.
+     - ``tick_edge`` run
+   * - R4
+     - A clock gate over the whole capture row, enabled by tap valid,
+       freezes the valid flip-flop at 1 after the last record, which is then
+       counted in each cycle.
+     - major
+     - The eight valid flip-flops are clocked in each cycle. Only each
+       tap's data bits are gated, with its valid input as enable.
+     - ``idle_tap`` run, and the mutant and coverage checks on the gate
+       enables
+   * - R5
+     - Registers behind a closed clock gate miss the edge that resets them
+       synchronously and keep random values through reset.
+     - major
+     - Every clock gate is enabled while its domain's reset is asserted.
+     - four-state simulation with no control output unknown after reset,
+       and the gate-level runs from random starts
+   * - R6
+     - An AXI read in flight during a core reset alone waits for RVALID
+       forever. An AXI reset alone lets stale core data answer the first
+       read after it.
+     - major
+     - Either synchronized reset clears the request and return path. A core
+       reset answers an accepted transfer with SLVERR, and the slave accepts
+       nothing while the core is in reset.
+     - ``reset_core`` and ``reset_axi`` runs, with a reset in each cycle of
+       the crossing and an access in the first cycle after it
+   * - R7
+     - A reset of ``clk_sys`` alone changes many bits of the Gray register
+       at one edge. A core sample in the skew window can read a value that
+       is neither old nor new (0x3_FFFF_FFFF for 0x3_0000_0000).
+     - major
+     - A synchronized value is taken only when two consecutive samples
+       agree. Otherwise the last timestamp is held.
+     - ``reset_sys`` run, with the reset asserted and released at many
+       phases against the core clock
+   * - R8
+     - Two scan chains per tile give 12 chains at 12 monitors, and tile 7's
+       chains carry the hub's flip-flops (about 1,130 against 680).
+     - minor
+     - 16 chains over the whole placement, within 5% in length and grouped
+       by clock.
+     - scan shift simulation through every chain, which reports the chain
+       lengths
+   * - R9
+     - Sign-off adds the stated macro power to the macros' Liberty power
+       (1.345 pJ per clock edge on each two-port clock pin). That is about
+       70 mW of macro power against the 22 mW assumed.
+     - major
+     - The grid is sized for about 70 mW of macro power, 11 mA into each
+       bank macro.
+     - power and IR drop checks of the full sign-off run, with the macro
+       power in the run record
+   * - R10
+     - A floorplan script that derives the pin span from the run's core
+       width moves the north and south pins in the narrow run, or puts
+       about 39 base pins into the narrow outline's eastern tenth.
+     - major
+     - The north, south and west pin coordinates are computed once from the
+       frozen netlist's area into a committed pin table that both variants
+       read.
+     - pin comparison between the revisions, and the floorplan check on
+       both variants
+   * - R11
+     - One locked outline target cannot serve both variants. The narrow run
+       fails the base outline, and a band from 51% to 55% relaxes the base
+       target.
+     - major
+     - The base outline is locked at RTL freeze for the base variant alone.
+       The narrow outline (width x 51/55) is a target of the project.
+     - full sign-off runs of both variants, and the utilization figure of
+       the floorplan check for each
+   * - R12
+     - Address bits 11..0 of each tap (96 ports) drive nothing at 4 KiB
+       granularity. Their flip-flops are removed and the structure check
+       fails on unread inputs.
+     - minor
+     - They get no capture flip-flops. The pins stay and are listed as
+       unread inputs with the reason.
+     - structure check of the full sign-off run
+   * - S1
+     - Paths between ``clk_core`` and ``clk_axi`` depend on an unspecified
+       arrival difference between the two clock pins.
+     - major
+     - The specification states a 20 ps maximum, which the top level checks.
+       The constraints add it to the setup and hold uncertainty between the
+       two clocks.
+     - timing sign-off of the functional mode with that uncertainty
+   * - S2
+     - A single record latch returns another record's words when two
+       readers interleave, and an AXI reset between words leaves the latch
+       undefined.
+     - major
+     - The latch holds the record number and a valid bit that either reset
+       clears. Words 1 to 3 answer SLVERR unless they match. Two readers of
+       one record must hold a software lock.
+     - ``registers`` case and ``reset_axi`` run

@@ -1,0 +1,707 @@
+Loiblpass-BWM specification
+===========================
+
+Loiblpass-BWM (top module ``bwm``) is the bandwidth monitor bank of one
+memory-fabric quadrant. The SoC carries four of them. Each one watches eight
+snoop taps on the quadrant's request ports and counts their requests against
+16 programmable monitor filters. It keeps a ring of 32 buckets of byte and
+request counts for each monitor, and drives one registered over-limit bit per
+monitor to the quadrant's QoS regulators. You program the filters, limits and
+bucket length and read timestamped rate records through a 32-bit AXI4-Lite
+slave.
+
+The block is built in ASAP7 and closed at 1.06 GHz (943.4 ps) at the SS
+corner, 0.63 V and 100 C. It is implemented flat, as one level, and has
+about 50,000 placed cells and ten SRAM macros. It is built twice from one
+frozen netlist, in a base outline and in a narrower one (see Floorplan).
+
+What you see at the ports and registers is fixed in the interface page
+(doc/interface.rst). This page describes how the block meets it. Register
+fields and the outcome of colliding requests are given there and are not
+repeated here.
+
+Data flow
+---------
+
+A tap delivers at most one record per core cycle. A record is valid-only,
+with no ready signal, so the block must take all eight taps in each cycle
+without loss. It carries a 40-bit physical address, a 12-bit ID, a 4-bit QoS
+class, the direction and an 8-bit byte count.
+
+The records are registered on the south edge, directly behind their pins, and
+broadcast east and west to eight tiles. Tile b holds monitors 2b and 2b+1.
+In each tile, 16 comparator sets test the eight taps against the tile's two
+monitors in parallel, and each match adds to a pre-counter of one tap and
+one monitor. The tile's crossbar drains its 16 pre-counters in a fixed
+rotation into the tile's accumulator bank, which performs one
+read-modify-write per cycle on a two-port SRAM. The roller slice of the tile
+keeps the window sums of its two monitors and compares them with their
+limits. The over-limit bits return to the south edge, where they are
+registered in front of their pins.
+
+The hub in the east holds the AXI4-Lite slave, the register decode, the tick
+generator, the timestamp and the record writer. At each wrap of the ring the
+record writer stores one rate record per enabled monitor in two single-port
+SRAMs.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 14 60
+
+   * - Module
+     - Copies
+     - Place
+     - Function
+   * - ``bwm_capture``
+     - 1
+     - south row
+     - 432 tap flip-flops behind the pins (valid 8, and per tap address bits
+       39..12, ID, QoS, direction and byte count) and the 16 over-limit
+       flip-flops in front of the pins
+   * - ``bwm_tile``
+     - 8
+     - tile b
+     - monitors 2b and 2b+1, with the units below and their filter and limit
+       registers
+   * - ``bwm_filter``
+     - 128
+     - tiles
+     - address window on bits 39..12, ID mask and match, QoS class mask and
+       direction enables, into a compare register
+   * - ``bwm_precount``
+     - 128
+     - tiles
+     - 13-bit byte and 5-bit request count of one tap and one monitor
+   * - ``bwm_crossbar``
+     - 8
+     - tiles
+     - drains the tile's 16 pre-counters, one per cycle, in a 16-slot rotation
+   * - ``bwm_bank``
+     - 8
+     - tiles
+     - one read-modify-write per cycle on a 64x64 two-port SRAM, with
+       forwarding
+   * - ``bwm_roller``
+     - 8 slices
+     - tiles
+     - sliding and fixed-window sums, closed-window registers and the
+       over-limit compare of two monitors
+   * - ``bwm_tick``
+     - 1
+     - hub
+     - bucket tick, wrap and bucket index
+   * - ``bwm_records``
+     - 1
+     - hub
+     - record writer with two 256x64 single-port SRAMs, slot pointers and
+       record counts
+   * - ``bwm_regs``
+     - 1
+     - hub
+     - register decode, block registers, configuration write bus and read
+       return bus
+   * - ``bwm_axi``
+     - 1
+     - hub
+     - AXI4-Lite slave on ``clk_axi`` and the crossing to ``clk_core``
+   * - ``bwm_timestamp``
+     - 1
+     - hub
+     - Gray count capture on ``clk_sys``, synchronizers, two-sample
+       agreement and Gray to binary conversion
+   * - ``bwm_ram_2p``, ``bwm_ram_1p``
+     - 8, 2
+     - tiles, hub
+     - wrappers of the two SRAM macros
+   * - ``bwm_clock_gate``
+     -
+     - all
+     - wrapper of the integrated clock gate
+   * - ``bwm_sync``, ``bwm_reset_sync``
+     -
+     - hub, west
+     - two-stage synchronizer and reset synchronizer
+
+The SRAMs, clock gates and synchronizers stand behind these wrappers.
+Identifiers follow "Guidelines for FPGA Gateway Development in LHCb",
+section 2.1 "VHDL Guidelines" (direction suffixes, ``clk_`` and ``reset_``
+prefixes, ``_n`` for active-low, ``g_`` parameters, ``c_`` constants,
+``gen_`` and ``proc_`` labels).
+
+Pipeline
+--------
+
+The edge numbers below are those of the interface page, section Counting
+pipeline, together with the internal edges between them. A record is taken
+at edge n, drained at edge d and applied to the sums at the update edge u.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Edge
+     - Unit
+     - What is registered
+   * - n
+     - ``bwm_capture``
+     - the record
+   * - n+1
+     - ``bwm_filter``
+     - the match of tap t against monitor m
+   * - n+2
+     - ``bwm_precount``
+     - the increment, added to the pre-counter
+   * - d, from n+3 to n+18
+     - ``bwm_crossbar``
+     - the drain of slot j = 8k + t, at the first edge with d mod 16 = j
+   * - d+1
+     - ``bwm_bank``
+     - the SRAM read address {k, bucket}
+   * - u = d+2
+     - ``bwm_bank``, ``bwm_roller``
+     - the bucket word written, and the window sums updated
+   * - u+1
+     - ``bwm_roller``
+     - the over-limit compare
+   * - u+2
+     - ``bwm_capture``
+     - the over-limit pin flip-flop
+
+A record therefore reaches the over-limit pin between edges n+7 and n+22. It
+counts in the bucket that is current just before its drain edge, which is up
+to 18 cycles after its capture. In its drain slot a pre-counter hands its
+count to the crossbar and loads the increment that arrives at the same edge,
+so a match in the drain cycle is not lost. Each slot performs a bank
+update, also with a zero count.
+
+Count widths
+------------
+
+A pre-counter is drained once in 16 cycles, so it holds at most 16
+increments, which is 16 x 255 = 4,080 bytes and 16 requests. These fit into
+13 and 5 bits. The rotation could stretch to 31 cycles before the request
+count wraps, which is the headroom for any extra slot.
+
+``BUCKET_LENGTH`` (L) runs from 64 to 65,535 core cycles. A bucket collects
+the drains of L edges, and a drain carries records captured 3 to 18 cycles
+earlier, so one bucket holds records of up to L + 15 cycles. With eight
+records per cycle the widths follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 26 10
+
+   * - Count
+     - Span
+     - Largest value
+     - Bits
+   * - bucket requests
+     - L + 15 cycles
+     - 8 x 65,550 = 524,400
+     - 20
+   * - bucket bytes
+     - L + 15 cycles
+     - 133,722,000
+     - 44
+   * - window requests (sliding, fixed)
+     - 32L + 15 cycles
+     - 8 x 2,097,135 = 16,777,080
+     - 24
+   * - sliding bytes
+     - 32L + 15 cycles
+     - 4,278,155,400
+     - 32
+   * - fixed-window and closed-window bytes
+     - 32L + 15 cycles
+     - 4,278,155,400
+     - 40
+
+The 24-bit request sums have 135 counts to spare and the 32-bit byte sum
+16,811,895. No count can wrap. The bucket word is 64 bits, with bytes in bits
+63..20 and requests in bits 19..0, so the byte field takes the remaining 44
+bits. The fixed-window byte sum is 40 bits wide to match the record word.
+
+Accumulator bank
+----------------
+
+Bank b holds monitors 2b and 2b+1 in one ``fakeregfile_64x64``, at word
+address {k, bucket index}, where k = m mod 2. The SRAM registers the read
+address at edge d+1 and returns the word about 240 ps later in the same
+cycle. The valid and stale select, the forward select and the 44-bit add
+follow, and the sum is written at edge d+2.
+
+A monitor's eight pre-counters drain on consecutive edges into the same
+bucket word, so back-to-back updates of one word are the normal case. An
+update drained at edge d+1 has its read registered at edge d+2, at the same
+edge as the write of the update drained at d. The SRAM returns the old word
+for a read and a write of one word at the same edge. The bank therefore
+forwards the sum being written from a register. That update is the only one
+in flight, so the in-flight depth is 1. An update two edges later reads the
+SRAM after the write and needs no forwarding. The forward hit is compared a
+cycle early, so only the select remains in the SRAM path.
+
+A 64-bit valid vector per bank is cleared by the core reset and set by each
+write. A word not written since the reset reads as zero, so the SRAM needs no
+clearing sweep and no reset depends on its contents.
+
+Windows and records
+-------------------
+
+The tick generator advances the bucket index for all monitors together. A
+monitor's first update after a tick reads the expired bucket, subtracts it
+from the sliding sums and writes the increment alone. The slice detects this
+update by comparing the bucket index with the last one it saw for the
+monitor. Because a monitor drains in 8 of each 16 slots, each bucket is
+written while it is current, and the sliding sum drops the expired bucket at
+most 16 cycles after the tick.
+
+When that first update falls on bucket 0, the ring has wrapped. The slice
+then copies the fixed-window sums into the monitor's closed-window register
+and restarts them with the update's increment. Updates still in the bank
+pipeline at the wrap tick therefore count in the closed window. A monitor's
+first drain after the wrap is at most 16 edges later and its update 2 edges
+after that, so all copies are complete by edge w+18. The record
+writer starts at edge w+24 and writes one record per cycle. The timestamp
+goes into the first record SRAM and the two sums into the second, at address
+16 x m + slot.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 16 30 10
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Ports
+     - Copies
+   * - accumulator bank
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - read on ``rclk``, write on ``wclk``, both on ``clk_core``, pins on
+       the west edge on M4
+     - 8
+   * - rate records
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - one port on ``clk``
+     - 2
+
+Both macros have a typical view only. Sign-off derates them by 10%, which
+makes the 218 ps read 240 ps and the 50 ps write setup 55 ps. All figures
+on their paths are estimates. The kit's model of the two-port macro has the
+wrong ports and its single-port model ORs old data into a write, so the
+project simulates both with models (sim/fakeregfile_64x64.v and
+sim/fakeram_256x64.v), written from the LEF's pins.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - Clock
+     - Port
+     - Period
+     - Relation
+   * - ``clk_core``
+     - ``clk_core_i``
+     - 943.4 ps
+     - main clock, 1.06 GHz
+   * - ``clk_axi``
+     - ``clk_axi_i``
+     - 1886.8 ps
+     - core clock divided by two outside the block, rising edges on each
+       second core rising edge, timed as synchronous
+   * - ``clk_sys``
+     - ``clk_sys_i``
+     - 10 ns
+     - system counter clock, asynchronous
+   * - shift
+     - all three
+     - 10 ns
+     - scan shift at 100 MHz, each port driven by the tester
+
+``clk_axi`` is an input because the fabric's AXI4-Lite master runs on the
+same divided clock, so the block cannot make its own. Paths between
+``clk_core`` and ``clk_axi`` are ordinary paths of one core cycle. They
+depend on the arrival difference between the two clock pins, which must be
+at most 20 ps in either order. The top level must check this figure, and the
+block's constraints add it to the setup and hold uncertainty between the two
+clocks.
+
+``clk_sys`` clocks only the 64-bit register that captures the Gray count at
+the north edge, and its reset synchronizer. The count crosses into
+``clk_core`` through two-stage synchronizers. The core side takes a new value
+only when two consecutive synchronized samples agree, because a reset of
+``clk_sys`` alone changes many bits of the register at one edge. The path
+from the capture register to the first synchronizer stage is bounded to one
+core period. All bits of a change then arrive within one core sample, so
+two equal consecutive samples always hold a value that the register held.
+While the count runs, a value stays in the register for about ten core
+cycles, so the agreement delays the timestamp by a few core cycles only.
+
+Resets
+------
+
+Each clock has an active-low reset pin. It is asserted asynchronously from
+outside and released into its domain by ``bwm_reset_sync``, a
+two-stage synchronizer with a synchronous reset from the pin. Its output is
+asserted one edge after the pin is first sampled low. All registers have a
+synchronous reset, as "Guidelines for FPGA Gateway Development in LHCb",
+section 2.1 "VHDL Guidelines" asks in its synthesis rules, and each clock
+gate is enabled while its domain's reset is asserted. One edge with the
+synchronized reset asserted therefore clears all registers of a domain, and
+no pipeline needs to be flushed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 36 34
+
+   * - Reset
+     - Minimum low time
+     - Effect alone
+     - Why the length suffices
+   * - ``reset_core_n_i``
+     - 16 ``clk_core`` cycles
+     - Clears all core registers, the core side of the AXI crossing
+       included. The AXI slave accepts nothing, an accepted transfer ends
+       with SLVERR and the over-limit outputs are 0.
+     - The synchronizer output follows the pin within 2 edges, and the
+       registers clear at the next. The AXI side samples the synchronized
+       reset at its next edge, at most 2 core edges later. That is 5 core
+       edges, which leaves a margin of 11.
+   * - ``reset_axi_n_i``
+     - 8 ``clk_axi`` cycles
+     - Clears the AXI4-Lite slave, ``irq_o``, the record latch's valid bit
+       and both sides of the crossing. Configuration and counts are kept.
+     - The synchronizer and the clear take 3 ``clk_axi`` edges, and the
+       core side clears at its next core edge. That is under 4 ``clk_axi``
+       cycles.
+   * - ``reset_sys_n_i``
+     - 4 ``clk_sys`` cycles
+     - Clears the Gray capture register. Only the timestamp changes.
+     - The synchronizer and the clear take 3 ``clk_sys`` edges. The zero is
+       then held until the domain leaves reset 2 edges after the pin rises,
+       at least 3 ``clk_sys`` cycles (about 31 core cycles). The
+       synchronizers and the two-sample agreement need 4 core edges to take
+       it.
+
+Because the two clocks of the AXI crossing are synchronous, the crossing
+needs no synchronizer, and either domain's synchronized reset clears its
+request and return path. The interface page, section Resets, gives the
+outcome at the ports.
+
+Constraints
+-----------
+
+The constraints are kept by mode in constraints/bwm_func.sdc and
+constraints/bwm_shift.sdc, arranged by clock and interface. Each exception
+carries its reason beside it. Setup uncertainty is 28 ps and hold
+uncertainty 8 ps on all clocks, and 20 ps is added to both between
+``clk_core`` and ``clk_axi`` in each direction. Cells and nets are derated
+by 5% early and late, and the two macros by 10%.
+
+Port delays are set with the sign-off command's ``at_mean_arrival`` helper.
+A port budget then counts from the mean arrival of the clock at the port
+registers, with an ideal clock before the tree and a reference pin after it.
+The budgets themselves are in the table under Budgets.
+
+The crossings from ``clk_sys`` into ``clk_core`` and from the three raw
+reset pins into their synchronizers carry ``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold``. No clock groups and
+no false path covering a whole clock are used, so each crossing keeps a
+bounded delay. ``scan_en_i`` is held at 0 by case analysis in the functional
+mode and at 1 in the shift mode, where all three clocks run at 10 ns.
+
+Floorplan
+---------
+
+The base outline is a rectangle of 2:1 aspect, with its long edges north and
+south. Its core is sized so that the cell area of the frozen scan netlist
+plus the macro area is 51% of it. The estimate below is replaced by the
+count of the frozen netlist at RTL freeze, when the base outline joins the
+locked limits of the base variant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Estimate
+   * - flip-flops (scan)
+     - about 12,800, 4,700 um2
+   * - other cells
+     - about 45,000, 4,500 um2
+   * - macros
+     - 8 x 234 + 2 x 702 = 3,277 um2
+   * - base core at 51%
+     - 12,477 / 0.51 = 24,465 um2, about 221 x 111 um
+   * - narrow core at 55%
+     - the same height, 221 x 51/55 = about 205 um wide
+
+The floorplan follows the data flow from the south edge to the north.
+
+#. The capture row lies along the south edge. The 432 capture flip-flops and
+   the 16 over-limit flip-flops are placed within a few micrometres of their
+   pins, on one balanced clock branch.
+#. The eight tiles stand side by side, west to east, over the capture row,
+   tile 0 in the west. The captured records (432 bits) run east and west
+   along a bus over the capture row and drop into all tiles. This tap
+   broadcast is the one wide bus that spans the block. The crossbar stays
+   inside its tile.
+#. Each tile's bank SRAM is placed in the tile's northern half, with its pin
+   edge facing the bank logic. Neighbouring tiles may mirror their SRAMs to
+   share a channel.
+#. The configuration write bus, the read return bus and the record bus run
+   along the north band from the hub through the tiles, with equal pipeline
+   stages in both directions where they are needed.
+#. The hub lies in the east, with the two record SRAMs stacked against the
+   east core edge and their pins facing west.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 40
+
+   * - Edge
+     - Pins
+     - Count
+     - Order
+   * - south
+     - ``tap_*``, ``over_limit_o``
+     - 544
+     - 8 groups west to east. Group t holds tap t's 66 bits and
+       ``over_limit_o`` bits 2t and 2t+1, about 0.33 um apart on M5.
+   * - north
+     - ``s_axi_*``, ``irq_o``, ``sys_count_gray_i``
+     - 179
+     - above the hub's west side
+   * - west
+     - clocks and resets
+     - 6
+     - ``clk_core_i`` at mid-height
+   * - east
+     - ``scan_en_i``, ``scan_in_i``, ``scan_out_o``
+     - 33
+     - ``scan_en_i``, then ``scan_in_i[k]`` and ``scan_out_o[k]`` for k = 0
+       to 15
+
+All pins are on routing layers no higher than M7. The north and south pins
+must lie in the western 90% of the narrow outline, which is the base width x
+51/55 x 0.9, about the western 83% of the base width (about 184 um). The 544
+south pins in that span allow at most 0.339 um between pins, so they are
+placed about 0.33 um apart on the 48 nm M5 tracks. The 96 pins of address
+bits 11..0 stay in their groups although nothing reads them.
+
+The narrow revision is the same frozen netlist placed again with the same
+height and the east edge moved in, so its width is the base width x 51/55
+and its utilization 55%. The east pins keep their order and move with the
+edge. The north, south and west pins keep their positions. Their
+coordinates are computed once from the frozen netlist's area into a
+committed pin table (flow/pins.csv), which both revisions read. Only the east
+pins, the macros and the placement regions follow the run's core width. The
+narrow outline is a target of the project, held by the floorplan check of
+the narrow variant. The two revisions are the variants ``base`` and
+``narrow`` of one sign-off configuration (signoff/bwm.toml), run as
+``bwm-base`` and ``bwm-narrow``.
+
+Clock tree
+----------
+
+The core clock enters at the middle of the west edge. A trunk runs east along
+the tile band, and a dedicated balanced branch feeds the capture row, so that
+the port registers stay near the mean arrival that the port budgets count
+from. The SRAM clock pins hang on the register tree rather than on a separate
+tree. ``clk_axi`` and ``clk_sys`` have small trees in the hub. The slew at
+each clock pin must stay under 60 ps at the typical corner.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that
+form the block's supply pins (VDD and VSS). The M5 straps cross the
+horizontal M4 supply pins of all SRAMs. Signals route on M1 to M7. The
+static IR drop must stay within 3% per rail, which is 21 mV at 0.7 V at the
+typical corner.
+
+The drop analysis adds a fixed macro power (2.0 mW per two-port and 3.0 mW
+per single-port macro) to the macro's Liberty power. That Liberty power
+is 1.345 pJ on each rising and each falling edge of each clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Derivation
+   * - bank macro, Liberty
+     - 2 pins x 2 edges x 1.345 pJ x 1.06 GHz = 5.70 mW
+   * - bank macro, total
+     - 5.70 + 2.0 = 7.70 mW, 11.0 mA at 0.7 V
+   * - record macro, total
+     - 2 x 1.345 pJ x 1.06 GHz + 3.0 = 5.85 mW, 8.4 mA
+   * - all macros
+     - 8 x 7.70 + 2 x 5.85 = 73.3 mW, about 105 mA
+
+The grid is sized for this 73 mW of macro power and the logic. Note that the
+figures rest on the macros' typical views and are estimates.
+
+Scan
+----
+
+Each flip-flop is replaced by its scan twin after the floorplan. The 16
+chains run from ``scan_in_i[k]`` to ``scan_out_o[k]``. They span the whole
+placement, independent of the tiles, and are stitched by location after
+global placement. Their flip-flop
+counts differ by at most 5%, which is about 800 flip-flops each. Each chain
+holds the flip-flops of one clock where the counts allow. The few
+``clk_axi`` and ``clk_sys`` flip-flops share chains with ``clk_core`` ones,
+and a lockup latch separates two clocks in one chain. No chain ends on a
+synchronizer's first stage, to avoid a scan output driven from a flip-flop
+that samples an asynchronous input.
+
+Each clock gate is an integrated clock gate whose test enable is
+``scan_en_i``, so gated registers shift. Clock gates serve the filter and
+limit registers (enabled by their configuration write), each tap's data bits
+in the capture row (enabled by the tap's valid input), the roller's
+closed-window registers, the record paths and the AXI registers. The eight
+valid flip-flops of the capture row are clocked in each cycle. A gated valid
+bit would hold a 1 after a tap's last record, and that record would be
+counted again in each cycle.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Budget
+   * - tap pin to capture flip-flop
+     - 943.4 - 613.2 - 28 = 302 ps, less setup and the flip-flop's clock
+       offset from the mean
+   * - over-limit flip-flop to pin
+     - 302 ps, less clock-to-output and the offset
+   * - AXI4-Lite and ``irq_o`` ports
+     - 1886.8 - 850 - 28 = 1,009 ps inside the block, less setup or
+       clock-to-output
+   * - between ``clk_core`` and ``clk_axi``
+     - 943.4 - 28 - 20 = 895 ps, hold uncertainty 28 ps
+   * - bank loop
+     - 943.4 - 28 - 240 - 55 = 620 ps for the valid and stale select, the
+       forward select, the 44-bit add and the SRAM's clock offset
+   * - tap broadcast
+     - 943.4 - 28 = 915 ps, less clock-to-output and setup, for the capture
+       flip-flop, up to 200 um of wire, the comparator and the compare
+       register. The pre-counter add follows in the next cycle.
+   * - SLVT share
+     - at most 25% of cells, LVT as the main flavour
+   * - placed timing before RTL freeze
+     - worst setup slack at the slow corner, with scan flip-flops, clock
+       gates, 5% OCV and 28 ps uncertainty, at least -47 ps (5% of the
+       period)
+
+The tap and over-limit budgets leave 65% of the period (613.2 ps) outside
+the block, because the fabric drives the taps from its last stage and its
+regulators act on the bits in the same cycle.
+
+Size
+----
+
+The block holds 16 monitors (``g_MONITORS`` = 16), in eight tiles. The
+accepted range after trial synthesis was 12 to 20 monitors. 16 is the built
+size because the record memories hold 16 records for each of 16 monitors in
+their 256 words. More monitors would need deeper record memories, and the
+design would be reviewed again before the RTL changed.
+
+Verification
+------------
+
+A Python reference model (model/bwm_model.py) follows this specification and
+the interface page edge by edge. Its generator (model/gen_cases.py) writes
+constrained-random and directed stimulus with the expected port and register
+results into tests/cases/, from fixed seeds, and the model's unit tests are in
+model/tests/. This follows "Guidelines for FPGA Gateway Development in
+LHCb", section 3 "Simulations", where stimulus comes from an outside
+generator with a stated data format and a checker.
+
+The self-checking testbench (tb/bwm_tb.sv) is written from this
+specification by a different author than the RTL. It reads a case file for
+each run, drives the taps and the AXI4-Lite port and scores each result.
+The reset runs are built into the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Run
+     - What it checks
+     - Review finding
+   * - ``workload``
+     - all taps valid in each cycle for two full windows at L = 64. It
+       prints ``FIGURE records_per_cycle`` from the request count that the
+       block reports, which must be 8, and gives the activity for power.
+     - R2
+   * - ``random``
+     - random filters, traffic and limits, over-limit bits checked in each
+       cycle, one change of ``BUCKET_LENGTH``
+     -
+   * - ``drain_slots``
+     - a match at each of the 16 slot positions, and one in the drain slot
+       of its pre-counter
+     - R2
+   * - ``tick_edge``
+     - records in each cycle around ticks and a wrap, with the bucket
+       attribution
+     - R3
+   * - ``window_wrap``
+     - full traffic on all 16 monitors across three wraps, all records
+     - R1
+   * - ``idle_tap``
+     - one record on a tap that then goes idle counts once
+     - R4
+   * - ``bank_forward``
+     - updates of one bucket word at distances 1 and 2
+     -
+   * - ``limits``
+     - over-limit set and clear for bytes and for requests at their edges
+     -
+   * - ``registers``
+     - reset values, byte strobes, RW1C, unmapped addresses, record latch and
+       SLVERR rules
+     - S2
+   * - ``reset_core``
+     - core reset in mid-traffic and in each cycle of a transfer, at its
+       minimum length, and an access right after it
+     - R6
+   * - ``reset_axi``
+     - the same for the AXI reset, with no stale response after it
+     - R6, S2
+   * - ``reset_sys``
+     - system reset at many phases against the core clock, timestamps neither
+       mixed nor decreasing
+     - R7
+
+Sign-off runs the bench on the RTL and on the netlists from random start
+states, measures coverage and draws mutants. It also checks equivalence, the
+crossings, timing in both modes at the slow and fast corners, the layout,
+the power grid and the IR drop. Scripts of the project cover the rest:
+
+* a scan shift simulation through every chain, which reports the chain
+  lengths,
+* a short four-state simulation in which no control output is unknown after
+  reset,
+* the SLVT share of the cells,
+* the floorplan check (checks/floorplan_check.py) for utilization,
+  keep-outs, pin sides, the eastern-tenth rule, macro orientation and
+  routing layers,
+* the slew at each clock pin of the routed layout.
+
+Results are recorded in runs/ and in the README's table of targets.
