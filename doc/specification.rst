@@ -408,7 +408,7 @@ uncertainty 8 ps on all clocks, and 20 ps is added to both between
 ``clk_core`` and ``clk_axi`` in each direction. Cells and nets are derated
 by 5% early and late, and the two macros by 10%.
 
-Port delays are set with the sign-off command's ``at_mean_arrival`` helper.
+Port delays are set with the sign-off command's ``at_mean_arrival`` procedure.
 A port budget then counts from the mean arrival of the clock at the port
 registers, with an ideal clock before the tree and a reference pin after it.
 The budgets themselves are in the table under Budgets.
