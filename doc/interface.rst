@@ -229,7 +229,9 @@ All registers are 32 bits wide, at byte addresses on ``s_axi_awaddr_i`` and
 ``s_axi_wstrb_i`` byte by byte. Fields not listed read as 0 and ignore
 writes. A read of an address that no register decodes returns 0 with OKAY,
 and a write there is ignored with OKAY. Every register below is cleared by a
-core reset to its reset value and kept through an AXI or system reset.
+core reset to its reset value. An AXI or system reset keeps every stored
+value; the timestamp registers follow the timestamp, which a system reset
+changes (see Timestamp).
 
 .. list-table:: Block registers
    :header-rows: 1
@@ -365,8 +367,8 @@ the valid bit. Two readers that share one record must therefore hold a
 software lock from word 0 to word 3.
 
 A slot that holds no record (one of the 16 - count slots that were not
-written since the core reset) reads as 0 with OKAY at word 0, and the latch
-then holds zeros.
+written since the core reset) reads as 0 with OKAY at word 0. The latch then
+holds zeros and is valid, so words 1 to 3 of that slot return 0 with OKAY.
 
 Where requests meet
 -------------------
@@ -462,8 +464,8 @@ reset. Every clock gate is enabled while its domain's reset is asserted.
        too
    * - ``reset_sys_n_i``
      - 4 ``clk_sys`` cycles
-     - the Gray capture register, which then reads 0 until the next
-       ``clk_sys`` edge after release
+     - the Gray capture register, which holds 0 until the first
+       ``clk_sys`` edge after its synchronized reset ends
 
 If ``reset_core_n_i`` rises before edge e, the core logic leaves reset at
 edge e+2, which is edge 0 of the cycle numbering. The bucket index,
@@ -479,4 +481,6 @@ independent: a system reset alone changes only the timestamp, and an AXI
 reset alone keeps every configuration and count.
 
 Records that a tap offers while the core logic is in reset are dropped.
-The over-limit outputs are 0 from the first edge in reset.
+The over-limit outputs are 0 from the first edge at which the synchronized
+core reset is asserted, which is the second edge after ``reset_core_n_i``
+falls.
