@@ -45,7 +45,7 @@ report_results
 report_estimate -path_count 2 > $report_dir/synth_estimate.rpt
 
 # Count cells by kind and threshold
-set counts [dict create total 0 flops 0 gates 0 buffers 0 macros 0 LVT 0 SLVT 0 RVT 0]
+set counts [dict create total 0 flops 0 gates 0 buffers 0 inverters 0 macros 0 LVT 0 SLVT 0 RVT 0]
 set area 0.0
 foreach cell [get_cells -hierarchical *] {
     set name [get_property $cell ref_name]
@@ -57,7 +57,8 @@ foreach cell [get_cells -hierarchical *] {
     }
     if {[string match DFF* $name]} { dict incr counts flops }
     if {[string match ICG* $name]} { dict incr counts gates }
-    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} { dict incr counts buffers }
+    if {[get_property $cell is_buffer]} { dict incr counts buffers }
+    if {[get_property $cell is_inverter]} { dict incr counts inverters }
     switch -glob $name {
         *_ASAP7_75t_SL { dict incr counts SLVT }
         *_ASAP7_75t_L { dict incr counts LVT }
