@@ -359,8 +359,9 @@ Record r = 16 x m + s (monitor m, slot s) has four words at
    * - 0xC
      - 31..24 fixed-window bytes, bits 39..32; 23..0 fixed-window requests
 
-A read of word 0 reads both record memories and latches all 128 bits,
-together with the record number and a valid bit. Words 1 to 3 are answered
+A read of word 0 reads both record memories, returns the lower timestamp
+word and latches the other 96 bits, together with the record number and a
+valid bit. Words 1 to 3 are answered
 from the latch. They return OKAY only while the latch is valid and holds the
 same record number. Otherwise they return 0 with SLVERR. Either reset clears
 the valid bit. Two readers that share one record must therefore hold a
@@ -471,8 +472,12 @@ If ``reset_core_n_i`` rises before edge e, the core logic leaves reset at
 edge e+2, which is edge 0 of the cycle numbering. The bucket index,
 the slot rotation and the tick counter restart there.
 
-While the core logic is in reset the AXI slave accepts no transfer: its
-ready outputs stay low. A transfer that was accepted and that a core reset
+While the core logic is in reset the AXI slave completes no transfer with
+OKAY. Its ready outputs are registered, so a ready that rises at the same
+``clk_axi`` edge as the synchronized core reset stays high for that one
+cycle, and the transfer it accepts is answered with SLVERR. From the next
+``clk_axi`` edge on, the ready outputs stay low until the core logic leaves
+reset. A transfer that was accepted and that a core reset
 interrupts is answered with SLVERR (and RDATA 0), as soon as the AXI side
 sees the reset. While the AXI side is in reset, every AXI output is 0 and
 the core side drops any transfer in progress, so no data from a transfer
