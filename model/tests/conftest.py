@@ -1,0 +1,6 @@
+"""Test setup for the reference model."""
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
