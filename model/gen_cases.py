@@ -472,7 +472,8 @@ def case_random(case):
     case.set_limits("second")
     case.traffic_until(case.ready + 2500, record, trace=True)
 
-    case.comment("Records and status after the traffic")
+    case.comment("Sums, records and status after the traffic")
+    read_sums_one_by_one(case, [0, 5, 10])
     case.read(IRQ_STATUS)
     for monitor in range(MONITORS):
         case.read(record_status_address(monitor))
@@ -482,7 +483,6 @@ def case_random(case):
     for monitor in range(MONITORS):
         for slot in range(counts[monitor]):
             read_record(case, monitor, slot)
-    read_sums_one_by_one(case, [0, 5, 10])
 
 
 def choose_random_limits(case, rng):
