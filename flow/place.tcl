@@ -1,0 +1,52 @@
+# Placement
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/libraries.tcl
+source $flow_dir/scan.tcl
+source $flow_dir/groups.tcl
+read_db $::env(RESULTS_DIR)/2_pdn.odb
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+
+# Bar the cells that the kit bars, and flip-flops without a scan twin
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Spread the cells with every tile fenced into its column, for short wires and room to route
+set density $::env(PLACE_DENSITY)
+global_placement -routability_driven -density $density
+
+# Free the tiles and place again for timing. The buffers of timing-driven placement join no fence, so with the
+# tiles still fenced they crowded into the channels and lost about 100 ps at global route.
+set block [ord::get_db_block]
+set columns {}
+foreach region [$block getRegions] {
+    if {![string match tile* [$region getName]]} continue
+    set box [lindex [$region getBoundaries] 0]
+    dict set columns [$region getName] [list [$box xMin] [$box xMax]]
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            $group removeInst $inst
+        }
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
+global_placement -incremental -timing_driven -routability_driven -density $density
+write_stage 3_1_global_place
+
+# Mend slew, load and fanout, and put buffers on the ports
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# Legalize
+detailed_placement
+improve_placement
+check_placement -verbose
+estimate_parasitics -placement
+write_stage 3_place
+
+source $flow_dir/place_report.tcl
