@@ -22,7 +22,7 @@ export PIN_TABLE
 export SDC_FILE = $(SDC_FUNC)
 export PLACE_DENSITY
 
-.PHONY: pins floorplan pdn place layout-image floorplan-check
+.PHONY: pins floorplan pdn place ir-drop layout-image floorplan-check
 
 # Pin table, from the base netlist's area; the narrow variant reads the same one
 pins:
@@ -57,6 +57,12 @@ $(BUILD)/place.stamp: $(BUILD)/2_pdn.odb FORCE
 
 $(BUILD)/3_place.odb: $(BUILD)/place.stamp
 	$(call run_stage,place,3_place)
+
+# Static drop of the grid at the typical corner, on the placed cells and the memories' stated power
+ir-drop: $(BUILD)/reports/ir_drop.rpt
+
+$(BUILD)/reports/ir_drop.rpt: $(BUILD)/3_place.odb $(FLOW_COMMON) flow/ir_drop.tcl
+	$(call run_stage,ir_drop,ir_drop)
 
 # Picture of the placed layout
 layout-image: $(BUILD)/reports/3_place.png

@@ -15,9 +15,12 @@ foreach macro $macro_names {
     read_lef $lef_dir/$macro.lef
 }
 
-# Read the slow and the fast corner, LVT first so that it sets the units
-define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
+# Read the slow and the fast corner, or the corners that a script names, LVT first so that it sets the units
+if {![info exists flow_corners]} {
+    set flow_corners {slow SS fast FF}
+}
+define_corners {*}[dict keys $flow_corners]
+foreach {corner process} $flow_corners {
     foreach tag $::env(FLOW_VT) {
         foreach group {SEQ INVBUF SIMPLE AO OA} {
             set files [glob $lib_dir/asap7sc7p5t_${group}_${tag}VT_${process}_nldm_*.lib*]

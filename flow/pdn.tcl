@@ -15,12 +15,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9} -starts_with POWE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# Straps of each net, M5 close enough that every bank macro has two pairs over it
+# Straps of each net
 add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch 4.320 -offset 1.080
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 4.320 -offset 1.080
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 8.640 -offset 2.160
-add_pdn_stripe -grid core -layer M8 -width 1.600 -pitch 17.280 -offset 4.320
-add_pdn_stripe -grid core -layer M9 -width 1.600 -pitch 17.280 -offset 4.320
+add_pdn_stripe -grid core -layer M8 -width 1.600 -pitch 8.640 -offset 4.320
+add_pdn_stripe -grid core -layer M9 -width 1.600 -pitch 8.640 -offset 4.320
 
 # Space the M6-M7 and M8-M9 cuts out to the deck's via spacing, which the default arrays break
 add_pdn_connect -grid core -layers {M1 M2}
@@ -30,9 +30,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Drop the core's M5 straps onto the M4 supply pins of every memory
+# Cross the M4 supply pins of every memory with M5 straps four times as dense as the core's, since a bank
+# macro draws about 11 mA from 234 um2
 define_pdn_grid -name memories -macro -cells {fakeregfile_64x64 fakeram_256x64} -voltage_domains CORE -halo 1.0
+add_pdn_stripe -grid memories -layer M5 -width 0.120 -pitch 1.080 -offset 0.540
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
@@ -42,6 +45,5 @@ foreach net {VDD VSS} {
         error "pdn: $net is not connected"
     }
 }
-
 
 write_stage 2_pdn
