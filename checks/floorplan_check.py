@@ -68,7 +68,7 @@ class Layout:
                 elif section == "NETS":
                     if words[0] == "-":
                         self.nets.append([])
-                    self.nets[-1] += [name.replace("\\", "") for name, term in re.findall(r"\( (\S+) (\S+) \)", line)]
+                    self.nets[-1] += [(name.replace("\\", ""), term) for name, term in re.findall(r"\( (\S+) (\S+) \)", line)]
                 elif section == "SPECIALNETS":
                     self.supply_layers.update(re.findall(r"\b(M\d)\b", line))
         self.core = (min(r[0] for r in self.rows), min(r[1] for r in self.rows),
@@ -155,8 +155,9 @@ def main():
     for net in layout.nets:
         if len(net) > 16:
             continue
-        for name in set(net) & set(macros):
-            neighbours[name] += [layout.components[other][1] for other in net
+        insts = [inst for inst, term in net]
+        for name in set(insts) & set(macros):
+            neighbours[name] += [layout.components[other][1] for other in insts
                                  if other != name and other in layout.components and layout.components[other][1] is not None]
     wrong = []
     for name, (master, x, y, orient) in macros.items():
@@ -219,6 +220,63 @@ def main():
     plain = [name for name, c in layout.components.items() if re.match(r"DFF[HL]QN", c[0])]
     scan = sum(1 for c in layout.components.values() if c[0].startswith("SDF"))
     checks.judge("scan flip-flops", not plain and scan > 0, "%d scan flip-flops, %d plain %s" % (scan, len(plain), plain[:3]))
+
+    # Scan chains from each scan input to its scan output, through buffers and lockup latches
+    outputs = {}
+    readers = {}
+    for index, net in enumerate(layout.nets):
+        for inst, term in net:
+            if term in ("QN", "Q", "Y") or (inst == "PIN" and term.startswith("scan_in_i")):
+                outputs[(inst, term)] = index
+            if term in ("SI", "A") or (term == "D" and layout.components.get(inst, ("",))[0].startswith("DLL")):
+                readers.setdefault(index, []).append((inst, term))
+            if inst == "PIN" and term.startswith("scan_out_o"):
+                readers.setdefault(index, []).append((inst, term))
+    def successor(net):
+        """The one scan input, latch or scan output that a net reaches, through buffers"""
+        found = []
+        pending = [net]
+        for depth in range(8):
+            following = []
+            for index in pending:
+                for inst, term in readers.get(index, []):
+                    master = layout.components.get(inst, ("PIN",))[0]
+                    if term == "A" and master.startswith("BUF") and (inst, "Y") in outputs:
+                        following.append(outputs[(inst, "Y")])
+                    elif term != "A":
+                        found.append((inst, term))
+            pending = following
+        return found
+
+    lengths = []
+    chained = set()
+    faults = []
+    for chain in range(len(pin_table.bits(ports, "scan_in_i"))):
+        net = outputs.get(("PIN", "scan_in_i[%d]" % chain))
+        count = 0
+        last = ""
+        while True:
+            steps = successor(net) if net is not None else []
+            if len(steps) != 1 or steps[0][0] in chained:
+                faults.append("chain %d breaks after %d flip-flops" % (chain, count))
+                break
+            inst, term = steps[0]
+            if inst == "PIN":
+                if term != "scan_out_o[%d]" % chain or re.search(r"\.stage_1(\[\d+\])?\$", last):
+                    faults.append("chain %d ends at %s after %s" % (chain, term, last))
+                break
+            master = layout.components[inst][0]
+            if master.startswith("SDF"):
+                count += 1
+                chained.add(inst)
+                last = inst
+            net = outputs.get((inst, "Q" if master.startswith("DLL") else "QN"))
+        lengths.append(count)
+    scan = sum(1 for c in layout.components.values() if c[0].startswith("SDF"))
+    balanced = lengths and max(lengths) <= 1.05 * min(lengths)
+    checks.judge("scan chains", not faults and balanced and len(chained) == scan,
+                 "%d chains of %s to %s flip-flops, %d of %d scan flip-flops chained %s" % (
+                     len(lengths), min(lengths, default=0), max(lengths, default=0), len(chained), scan, faults[:2]))
 
     print("floorplan_check: %s" % ("FAIL, %d checks failed" % checks.failures if checks.failures else "PASS"))
     sys.exit(1 if checks.failures else 0)

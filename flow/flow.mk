@@ -7,7 +7,7 @@ PIN_TABLE := flow/pins.csv
 FLOW_COMMON := flow/libraries.tcl flow/scan.tcl flow/groups.tcl
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl $(PIN_TABLE)
 PDN_INPUTS := $(FLOW_COMMON) flow/pdn.tcl
-PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl flow/place_report.tcl $(SDC_FUNC)
+PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/place_report.tcl $(SDC_FUNC)
 FLOW_SETTINGS = $(PNR_VERSION) variant=$(VARIANT) threads=$(PNR_THREADS) density=$(PLACE_DENSITY)
 
 export PLATFORM_DIR

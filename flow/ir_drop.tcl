@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![dict exists $extra $master]} continue
     set cell [get_cells [$inst getName]]
-    lassign [sta::instance_power $cell [sta::find_scene typical]] internal switching leakage total
+    lassign [sta::instance_power $cell [sta::find_corner typical]] internal switching leakage total
     set power [expr {$total + [dict get $extra $master]}]
     set macro_power [expr {$macro_power + $power}]
     set_pdnsim_inst_power -inst [$inst getName] -power $power

@@ -35,6 +35,9 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 global_placement -incremental -timing_driven -routability_driven -density $density
+
+# Stitch the scan chains by where the flip-flops now stand
+source $flow_dir/scan_stitch.tcl
 write_stage 3_1_global_place
 
 # Mend slew, load and fanout, and put buffers on the ports

@@ -55,6 +55,14 @@ puts $report [format "setup wns          %s ps (slow corner)" [dict get $figures
 puts $report [format "setup tns          %s ps" [dict get $figures setup_tns]]
 puts $report [format "hold wns           %s ps (ideal clocks)" [dict get $figures hold_wns]]
 puts $report [format "hold tns           %s ps" [dict get $figures hold_tns]]
+
+# Read setup again without the scan paths, which the constraints still time in this mode although scan_en_i
+# holds every scan flip-flop on D. The stitched chains cross clocks at their lockup latches and scan outputs.
+set scan_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*" *] -filter "name == SI"]
+set_false_path -to $scan_inputs
+set_false_path -to [get_ports scan_out_o*]
+puts $report [format "setup wns          %s ps (slow corner, scan paths left out)" [slack_figure {report_worst_slack -max -digits 1}]]
+puts $report [format "setup tns          %s ps (scan paths left out)" [slack_figure {report_tns -max -digits 1}]]
 puts $report [format "slew violations    %d" [sta::max_slew_violation_count]]
 puts $report [format "load violations    %d" [sta::max_capacitance_violation_count]]
 puts $report [format "fanout violations  %d" [sta::max_fanout_violation_count]]
@@ -77,9 +85,9 @@ foreach group [lsort [dict keys $total]] {
 }
 
 # Write the worst paths
-report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
     -fields {capacitance slew fanout} -digits 1 > $reports/3_place_setup.rpt
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/3_place_hold.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 1 > $reports/3_place_hold.rpt
 
 # Route globally for the overflow and for slack on routed wires; the database keeps no routes
 global_route -allow_congestion -verbose -congestion_report_file $reports/3_place_congestion.rpt
@@ -91,8 +99,8 @@ if {[file exists $reports/3_place_congestion.rpt]} {
     close $congestion
 }
 puts $report [format "groute overflow    %d gcells" $overflow]
-puts $report [format "groute setup wns   %s ps" [slack_figure {report_worst_slack -max -digits 1}]]
-puts $report [format "groute setup tns   %s ps" [slack_figure {report_tns -max -digits 1}]]
+puts $report [format "groute setup wns   %s ps (scan paths left out)" [slack_figure {report_worst_slack -max -digits 1}]]
+puts $report [format "groute setup tns   %s ps (scan paths left out)" [slack_figure {report_tns -max -digits 1}]]
 close $report
 
 set report [open $reports/3_place.rpt]
