@@ -13,6 +13,9 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 estimate_parasitics -placement
 
+# Hold the scan enable still, as it is in functional mode
+set_power_activity -input_ports [get_ports scan_en_i] -activity 0
+
 # Add the memories' own supply figures to their Liberty power
 set block [ord::get_db_block]
 set extra [dict create fakeregfile_64x64 2.0e-3 fakeram_256x64 3.0e-3]
