@@ -1,0 +1,21 @@
+// Integrated clock gate, behavioural
+
+module ICGx1_ASAP7_75t_L (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+
+  reg enable_latch;
+
+  // Open the latch while the clock is low
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
