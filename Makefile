@@ -36,3 +36,36 @@ $(BUILD)/eqcheck_synth.stamp: $(BUILD)/synth.v FORCE
 $(BUILD)/eqcheck_synth.pass: $(BUILD)/eqcheck_synth.stamp
 	$(run_eqcheck_synth)
 	grep Verdict $(EQCHECK_DIR)/eqcheck.out > $@
+
+# Netlist of the placed layout
+$(BUILD)/3_place.v: $(BUILD)/3_place.odb flow/write_netlist.tcl
+	NETLIST_DATABASE=$(BUILD)/3_place.odb NETLIST_FILE=$@ $(PNR) flow/write_netlist.tcl > $(BUILD)/logs/3_place_netlist.log 2>&1
+
+# Equivalence of the placed netlist with the RTL
+.PHONY: eqcheck-place place-check early-check ci
+eqcheck-place: $(BUILD)/eqcheck_place.pass
+
+$(BUILD)/eqcheck_place.stamp: $(BUILD)/3_place.v FORCE
+	@$(STAMP) $@ $(RTL) $(BUILD)/3_place.v $(EQCHECK_PLACE_INPUTS) --setting "$(EQCHECK_SETTINGS)"
+
+$(BUILD)/eqcheck_place.pass: $(BUILD)/eqcheck_place.stamp
+	$(run_eqcheck_place)
+	grep Verdict $(EQCHECK_PLACE_DIR)/eqcheck.out > $@
+
+# Unconstrained endpoints, unmatched constraints, illegal macros and loose supplies of the placed layout
+place-check: $(BUILD)/3_place.odb
+	$(PNR) flow/place_check.tcl 2>&1 | tee $(BUILD)/logs/place_check.log
+
+# Constraints and taps of the placed layout, by the sign-off command
+early-check: $(BUILD)/3_place.odb
+	signoff run signoff/bwm.toml --early $(BUILD)/3_place.def --out build/signoff/early-$(VARIANT)
+
+# Continuous integration: the model's tests, the function checks, and the flow through placement
+ci:
+	python3 -m pytest -q -p no:cacheprovider model/tests
+	signoff run signoff/bwm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) place
+	$(MAKE) place-check
+	$(MAKE) eqcheck-place
+	$(MAKE) early-check
+	$(MAKE) floorplan-check
