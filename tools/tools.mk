@@ -65,3 +65,20 @@ cp -r $(BUILD)/synth_stages $(EQCHECK_DIR)/in/stages
 sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBERTY@|$(LIBERTY_LIST)|" -e "s|@THREADS@|$(SYNTH_THREADS)|" $(EQCHECK_JOB) > $(EQCHECK_DIR)/job.yaml
 cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml 2>&1 | tee eqcheck.out
 endef
+
+# Equivalence of the placed netlist, whose scan outputs the RTL drives low: both sides leave them out
+EQCHECK_PLACE_DIR = $(BUILD)/eqcheck_place
+EQCHECK_PLACE_JOB := tools/eqcheck_place.job
+EQCHECK_PLACE_INPUTS = $(EQCHECK_PLACE_JOB) tools/tools.mk scripts/drop_ports.py
+LIBERTY_PLACED := $(LIBERTY_SS) $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+LIBERTY_PLACED_LIST = [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(LIBERTY_PLACED))))]
+
+define run_eqcheck_place
+rm -rf $(EQCHECK_PLACE_DIR)
+mkdir -p $(EQCHECK_PLACE_DIR)/in
+gatesyn ref --top $(TOP) $(addprefix --lib ,$(LIBERTY_PLACED)) --threads $(SYNTH_THREADS) --remove-port scan_out_o \
+    --findings $(EQCHECK_PLACE_DIR)/in/findings.txt -o $(EQCHECK_PLACE_DIR)/in/ref.v $(RTL)
+python3 scripts/drop_ports.py $(BUILD)/3_place.v $(EQCHECK_PLACE_DIR)/in/place.v --port scan_out_o
+sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBERTY@|$(LIBERTY_PLACED_LIST)|" -e "s|@THREADS@|$(SYNTH_THREADS)|" $(EQCHECK_PLACE_JOB) > $(EQCHECK_PLACE_DIR)/job.yaml
+cd $$(realpath $(EQCHECK_PLACE_DIR)) && eqcheck --config job.yaml 2>&1 | tee eqcheck.out
+endef
