@@ -12,6 +12,10 @@ PNR = laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
 SIM = poppy sim
 SIM_VERILATE = poppy verilate
 
+# Simulator command lines of the project's own checks, which fill in {files} and {top}
+SIM_CHECK_RTL = $(SIM) -f {files} --top {top} --seed 1
+SIM_CHECK_GATES = $(SIM) -nospecify -f {files} --top {top} --seed 1
+
 # Slow corner Liberty: LVT first, since the first file sets the units, then SLVT, then the macros
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIBERTY_SS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
