@@ -49,12 +49,38 @@ set_input_delay {*}$outside -min 0.0 [get_ports {tap_valid_i* tap_write_i* tap_a
 set_output_delay {*}$outside -max $tap_budget [get_ports over_limit_o*]
 set_output_delay {*}$outside -min 0.0 [get_ports over_limit_o*]
 
-# Scan ports, held to half the core period
+# Scan outputs, held to half the core period, since every chain ends on the core clock
 set scan_budget [expr {0.5 * $core_period}]
-set_input_delay {*}$outside -max $scan_budget [get_ports scan_in_i*]
-set_input_delay {*}$outside -min 0.0 [get_ports scan_in_i*]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out_o*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out_o*]
+
+# Time each scan input on the clock of the first flip-flop of its chain, at half that clock's period. A chain
+# that starts on clk_sys would otherwise carry a path from clk_core into clk_sys, which has no common period.
+set scan_heads {}
+foreach clock {clk_axi clk_sys} {
+    set guest_inputs [lmap pin [all_registers -clock $clock -data_pins] {get_full_name $pin}]
+    foreach port [get_ports -quiet scan_in_i*] {
+        foreach end [get_fanout -from $port -endpoints_only -flat] {
+            if {[get_full_name $end] in $guest_inputs} {
+                dict set scan_heads [get_full_name $port] $clock
+            }
+        }
+    }
+}
+set head_periods [dict create clk_core $core_period clk_axi $axi_period clk_sys $sys_period]
+set head_clocks {}
+foreach clock [dict keys $head_periods] {
+    dict set head_clocks $clock [at_mean_arrival $clock]
+}
+foreach port [get_ports -quiet scan_in_i*] {
+    set clock clk_core
+    if {[dict exists $scan_heads [get_full_name $port]]} {
+        set clock [dict get $scan_heads [get_full_name $port]]
+    }
+    set head_budget [expr {0.5 * [dict get $head_periods $clock]}]
+    set_input_delay {*}[dict get $head_clocks $clock] -max $head_budget $port
+    set_input_delay {*}[dict get $head_clocks $clock] -min 0.0 $port
+}
 
 # AXI4-Lite slave and interrupt
 set axi_budget 850.0
@@ -86,3 +112,13 @@ set sync_inputs [get_pins {u_timestamp.u_sync.stage_1*/D}]
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_sys] -to $sync_inputs
 # Drop the hold check between the unrelated clocks
 set_false_path -hold -from [get_clocks clk_sys] -to $sync_inputs
+
+# Lockup latches behind the clk_axi and clk_sys heads of the scan chains, into a clk_core scan input
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches]} {
+    set lockup_ends [get_fanout -from [get_pins -of_objects $lockup_latches -filter "direction == output"] -endpoints_only -flat]
+    # Bound each latch to its scan input by one core period, since scan_en_i = 0 keeps scan data out of every flip-flop in this mode
+    set_max_delay -ignore_clock_latency $core_period -from $lockup_latches -to $lockup_ends
+    # Drop the hold check on the same paths, which no functional cycle captures
+    set_false_path -hold -from $lockup_latches -to $lockup_ends
+}

@@ -40,6 +40,9 @@ global_placement -incremental -timing_driven -routability_driven -density $densi
 source $flow_dir/scan_stitch.tcl
 write_stage 3_1_global_place
 
+# Read the constraints again, because their scan exceptions name the stitched chains
+read_sdc $::env(SDC_FILE)
+
 # Mend slew, load and fanout, and put buffers on the ports
 estimate_parasitics -placement
 buffer_ports

@@ -66,11 +66,36 @@ foreach domain [lrange $domains 1 end] {
     set chain [expr {$median * $chain_count / $total}]
     dict lappend guests $chain $domain
     dict incr extra $chain [llength $members]
+    puts "stitch: $domain heads chain $chain"
+}
+
+# Order flip-flops by walking to the nearest one still left, from a start point
+proc nearest_walk {members x y} {
+    set order {}
+    while {[llength $members]} {
+        set best 0
+        set best_distance 1e30
+        set index 0
+        foreach member $members {
+            set distance [expr {abs([lindex $member 2] - $x) + abs([lindex $member 3] - $y)}]
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set member [lindex $members $best]
+        lappend order $member
+        set members [lreplace $members $best $best]
+        lassign $member -> -> x y
+    }
+    return $order
 }
 
 # Cut the core clock's flip-flops into bands from north to south, one chain each, so that every chain has
 # the same length. A chain runs west along the upper half of its band and back east along the lower half,
-# so both ends lie near its pins on the east edge.
+# so both ends lie near its pins on the east edge. The other clocks' flip-flops go first, from the scan
+# input, so that every chain ends on the core clock.
 set core [lsearch -all -inline -index 1 $flops clk_core_i]
 set chains {}
 set taken 0
@@ -82,23 +107,32 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set band [lrange $core $taken [expr {$taken + $length - 1}]]
     incr taken $length
     set half [expr {[llength $band] / 2}]
-    set order [lsort -integer -decreasing -index 2 [lrange $band 0 [expr {$half - 1}]]]
-    lappend order {*}[lsort -integer -increasing -index 2 [lrange $band $half end]]
+    set tail [lsort -integer -decreasing -index 2 [lrange $band 0 [expr {$half - 1}]]]
+    lappend tail {*}[lsort -integer -increasing -index 2 [lrange $band $half end]]
+
+    # Walk each guest clock from the scan input pin
+    set order {}
     if {[dict exists $guests $chain]} {
+        set box [[lindex [[$block findBTerm scan_in_i\[$chain\]] getBPins] 0] getBBox]
+        set x [$box xCenter]
+        set y [$box yCenter]
         foreach domain [dict get $guests $chain] {
-            lappend order {*}[lsort -integer -decreasing -index 2 [lsearch -all -inline -index 1 $flops $domain]]
+            set group [nearest_walk [lsearch -all -inline -index 1 $flops $domain] $x $y]
+            lappend order {*}$group
+            lassign [lindex $group end] -> -> x y
         }
     }
 
     # End on no synchronizer's first stage, whose output may be metastable
-    set end [expr {[llength $order] - 1}]
+    set end [expr {[llength $tail] - 1}]
     for {set index $end} {$index >= 0} {incr index -1} {
-        if {![regexp {\.stage_1(\[[0-9]+\])?\$} [string map {\\ ""} [[lindex $order $index 0] getName]]]} break
+        if {![regexp {\.stage_1(\[[0-9]+\])?\$} [string map {\\ ""} [[lindex $tail $index 0] getName]]]} break
     }
     if {$index < 0} {
         error "stitch: chain $chain holds only synchronizer stages"
     }
-    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+    set tail [concat [lreplace $tail $index $index] [list [lindex $tail $index]]]
+    lappend order {*}$tail
     lappend chains $order
 }
 
@@ -140,7 +174,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lassign $flop inst domain x y
         if {$previous_domain ne "" && $domain ne $previous_domain} {
             set latch [odb::dbInst_create $block $latch_master scan_lockup_${chain}_$latches]
-            [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+            [$latch findITerm CLK] connect [[$block findBTerm $previous_domain] getNet]
             [$latch findITerm D] connect $previous_net
             set previous_net [odb::dbNet_create $block [$latch getName]_q]
             [$latch findITerm Q] connect $previous_net
