@@ -14,6 +14,7 @@ STAMP := python3 scripts/stamp.py
 
 include tools/tools.mk
 -include flow/flow.mk
+include checks/checks.mk
 
 .PHONY: synth eqcheck-synth FORCE
 FORCE:
