@@ -209,5 +209,8 @@ foreach net [dict values $ties] {
     odb::dbNet_destroy $net
 }
 
+# Join the lockup latches to the supply nets
+global_connect
+
 set lengths [lmap chain $chains {llength $chain}]
 puts "stitch: $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flip-flops, $latches lockup latches"
