@@ -8,6 +8,8 @@ FLOW_COMMON := flow/libraries.tcl flow/scan.tcl flow/groups.tcl
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl $(PIN_TABLE)
 PDN_INPUTS := $(FLOW_COMMON) flow/pdn.tcl
 PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/place_report.tcl $(SDC_FUNC)
+REPORT_INPUTS := flow/libraries.tcl flow/stage_report.tcl flow/clock_slew.tcl $(SDC_FUNC)
+CTS_INPUTS := $(REPORT_INPUTS) flow/cts.tcl
 FLOW_SETTINGS = $(PNR_VERSION) variant=$(VARIANT) threads=$(PNR_THREADS) density=$(PLACE_DENSITY)
 
 export PLATFORM_DIR
@@ -22,7 +24,7 @@ export PIN_TABLE
 export SDC_FILE = $(SDC_FUNC)
 export PLACE_DENSITY
 
-.PHONY: pins floorplan pdn place ir-drop layout-image floorplan-check
+.PHONY: pins floorplan pdn place cts ir-drop layout-image floorplan-check
 
 # Pin table, from the base netlist's area; the narrow variant reads the same one
 pins:
@@ -32,6 +34,11 @@ pins:
 define run_stage
 mkdir -p $(BUILD)/logs $(BUILD)/reports
 $(PNR) flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(2).log
+endef
+
+# Slew at every clock pin of a stage at the typical corner
+define clock_slew
+FLOW_STAGE=$(1) $(PNR) flow/clock_slew.tcl 2>&1 | tee $(BUILD)/logs/$(1)_clock_slew.log
 endef
 
 floorplan: $(BUILD)/1_floorplan.odb
@@ -57,6 +64,15 @@ $(BUILD)/place.stamp: $(BUILD)/2_pdn.odb FORCE
 
 $(BUILD)/3_place.odb: $(BUILD)/place.stamp
 	$(call run_stage,place,3_place)
+
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/cts.stamp: $(BUILD)/3_place.odb FORCE
+	@$(STAMP) $@ $(BUILD)/3_place.odb $(CTS_INPUTS) --setting "$(FLOW_SETTINGS)"
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
+	$(call run_stage,cts,4_cts)
+	$(call clock_slew,4_cts)
 
 # Static drop of the grid at the typical corner, on the placed cells and the memories' stated power
 ir-drop: $(BUILD)/reports/ir_drop.rpt
