@@ -10,8 +10,9 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-# Take the routed parasitics where the stage has them, else estimate from the placement
-set spef $::env(RESULTS_DIR)/$stage.typical.spef
+# Take the routed parasitics where the stage has them, else estimate from the placement. The kit has one set
+# of extraction rules, so the one file serves every corner.
+set spef $::env(RESULTS_DIR)/$stage.spef
 if {[file exists $spef]} {
     read_spef $spef
 } else {

@@ -6,12 +6,8 @@ source $flow_dir/stage_report.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
+source $flow_dir/backend.tcl
 file mkdir $::env(REPORTS_DIR)
-
-# Price clock wires as M5, where the tree is routed; the platform's figure is four times slower
-set_wire_rc -clock -layer M5
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
-set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
 # Take the memories' clock pins off the clock. The tree builder would put them on a tree of their own,

@@ -30,14 +30,28 @@ proc clock_arrivals {clock corner} {
     return $found
 }
 
-# Write the figures of a stage, and its worst paths
-proc stage_report {stage} {
+# Count the entries of a congestion or DRC report, none if it was not written
+proc violation_count {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set channel [open $file]
+    set count [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+    return $count
+}
+
+# Write the figures of a stage, and its worst paths, after the given lines of its own
+proc stage_report {stage {lines {}}} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
     set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
     set reports $::env(REPORTS_DIR)
     set report [open $reports/$stage.rpt w]
+    foreach {label value} $lines {
+        puts $report [format "%-18s %s" $label $value]
+    }
 
     # Count cells by kind
     set cells 0

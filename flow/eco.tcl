@@ -1,0 +1,54 @@
+# Repair of the routed layout
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/libraries.tcl
+source $flow_dir/stage_report.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+source $platform_dir/setRC.tcl
+source $flow_dir/backend.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+read_spef $::env(RESULTS_DIR)/5_route.spef
+set reports $::env(REPORTS_DIR)
+set rules $platform_dir/rcx_patterns.rules
+file delete -force $reports/6_final_drc.rpt
+
+# Find what fails on the extracted wires
+set setup_fails [expr {[sta::worst_slack_cmd max] < 0}]
+set hold_fails [expr {[sta::worst_slack_cmd min] < 0}]
+set limits_fail [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+set drc_fails [expr {[violation_count $reports/5_route_drc.rpt] > 0}]
+puts "eco: setup [expr {$setup_fails ? "fails" : "met"}], hold [expr {$hold_fails ? "fails" : "met"}],\
+    limits [expr {$limits_fail ? "fail" : "met"}], routing rules [expr {$drc_fails ? "fail" : "met"}]"
+
+# Repair what fails, with the fillers out of the way, and route the touched nets again. Nothing is padded
+# beyond zero slack here, since the stages before kept their margins.
+if {$setup_fails || $hold_fails || $limits_fail} {
+    remove_fillers
+    global_route -start_incremental
+    if {$limits_fail} {
+        repair_design
+    }
+    if {$setup_fails} {
+        repair_timing -setup
+    }
+    if {$hold_fails} {
+        repair_timing -hold
+    }
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    filler_placement $filler_cells
+    check_placement -verbose
+}
+if {$setup_fails || $hold_fails || $limits_fail || $drc_fails} {
+    detailed_route -output_drc $reports/6_final_drc.rpt -verbose 1
+}
+
+# Write the final layout before extraction, which drops the router's patches
+write_stage 6_final
+write_def $::env(RESULTS_DIR)/final.def
+extract_parasitics -ext_model_file $rules
+write_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(RESULTS_DIR)/6_final.spef
+stage_report 6_final [list "drc violations" [violation_count $reports/6_final_drc.rpt]]

@@ -1,0 +1,49 @@
+# Routing
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/libraries.tcl
+source $flow_dir/stage_report.tcl
+read_db $::env(RESULTS_DIR)/4_cts.odb
+source $platform_dir/setRC.tcl
+source $flow_dir/backend.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set reports $::env(REPORTS_DIR)
+
+# Route globally; overflow stops the stage here
+file delete -force $reports/5_1_grt_congestion.rpt $reports/5_1_grt_repaired_congestion.rpt $reports/5_route_drc.rpt
+global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+stage_report 5_1_grt [list "groute overflow" "[violation_count $reports/5_1_grt_congestion.rpt] gcell edges"]
+
+# Repair what the global routes show, and route the changed nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_repaired_congestion.rpt
+estimate_parasitics -global_routing
+stage_report 5_1_grt_repaired [list "groute overflow" "[violation_count $reports/5_1_grt_repaired_congestion.rpt] gcell edges"]
+
+# Check antennas. The kit's technology LEF states no antenna rules, so any finding means the LEF changed.
+check_antennas
+if {[ant::antenna_violation_count] > 0} {
+    error "route: [ant::antenna_violation_count] antenna violations on the global routes, and the kit has no diode cell"
+}
+
+# Fill every gap in the rows before the detailed route
+filler_placement $filler_cells
+check_placement -verbose
+
+# Route in detail
+detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+write_stage 5_route
+
+# Extract the routed wires and report on them; the database is written first, because extraction drops the
+# router's patches
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/5_route.spef
+read_spef $::env(RESULTS_DIR)/5_route.spef
+stage_report 5_route [list "drc violations" [violation_count $reports/5_route_drc.rpt]]
