@@ -13,9 +13,14 @@ foreach macro {fakeregfile_64x64 fakeram_256x64} {
 }
 read_def $::env(LAYOUT_DEF)
 
-# Show cells, macros and pins, with the supply straps and routing layers hidden so that the placement shows
+# Show cells, macros and pins, with the supply straps hidden. The routing layers are hidden too unless the
+# picture is of a routed layout, so that the placement shows.
+set hidden {M8 M9 V8 V9 Pad}
+if {![info exists ::env(LAYOUT_ROUTED)] || !$::env(LAYOUT_ROUTED)} {
+    lappend hidden M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7
+}
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} {
+foreach layer $hidden {
     lappend options [list Layers/$layer false]
 }
 lappend options {Nets/Power false} {Nets/Ground false} {Misc/Regions true}
