@@ -8,8 +8,14 @@ FLOW_COMMON := flow/libraries.tcl flow/scan.tcl flow/groups.tcl
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl $(PIN_TABLE)
 PDN_INPUTS := $(FLOW_COMMON) flow/pdn.tcl
 PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/place_report.tcl $(SDC_FUNC)
-REPORT_INPUTS := flow/libraries.tcl flow/stage_report.tcl flow/clock_slew.tcl $(SDC_FUNC)
+REPORT_INPUTS := flow/libraries.tcl flow/backend.tcl flow/stage_report.tcl flow/clock_slew.tcl $(SDC_FUNC)
 CTS_INPUTS := $(REPORT_INPUTS) flow/cts.tcl
+ROUTE_INPUTS := $(REPORT_INPUTS) flow/route.tcl
+ECO_INPUTS := $(REPORT_INPUTS) flow/eco.tcl
+GDS_INPUTS := flow/gds.py scripts/layout_image.tcl
+HANDOFF_INPUTS := flow/libraries.tcl flow/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT)
+HANDOFF_CORNERS := slow fast typical
+PYTHON_EXE ?= python3
 FLOW_SETTINGS = $(PNR_VERSION) variant=$(VARIANT) threads=$(PNR_THREADS) density=$(PLACE_DENSITY)
 
 export PLATFORM_DIR
@@ -24,7 +30,7 @@ export PIN_TABLE
 export SDC_FILE = $(SDC_FUNC)
 export PLACE_DENSITY
 
-.PHONY: pins floorplan pdn place cts ir-drop layout-image floorplan-check
+.PHONY: pins floorplan pdn place cts route eco final gds handoff ir-drop layout-image floorplan-check
 
 # Pin table, from the base netlist's area; the narrow variant reads the same one
 pins:
@@ -73,6 +79,58 @@ $(BUILD)/cts.stamp: $(BUILD)/3_place.odb FORCE
 $(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
 	$(call run_stage,cts,4_cts)
 	$(call clock_slew,4_cts)
+
+route: $(BUILD)/5_route.odb
+
+$(BUILD)/route.stamp: $(BUILD)/4_cts.odb FORCE
+	@$(STAMP) $@ $(BUILD)/4_cts.odb $(ROUTE_INPUTS) --setting "$(FLOW_SETTINGS)"
+
+$(BUILD)/5_route.odb: $(BUILD)/route.stamp
+	$(call run_stage,route,5_route)
+
+# Repair of the routed layout, which writes the final database, DEF and parasitics
+eco final: $(BUILD)/6_final.odb
+
+$(BUILD)/eco.stamp: $(BUILD)/5_route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/5_route.odb $(ECO_INPUTS) --setting "$(FLOW_SETTINGS)"
+
+$(BUILD)/6_final.odb: $(BUILD)/eco.stamp
+	$(call run_stage,eco,6_final)
+	$(call clock_slew,6_final)
+
+$(BUILD)/final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
+	@test -f $@
+
+# GDS of the final layout with the kit's cells, and its picture
+gds: $(BUILD)/final.gds
+
+$(BUILD)/gds.stamp: $(BUILD)/final.def FORCE
+	@$(STAMP) $@ $(BUILD)/final.def $(GDS_INPUTS) --setting "$(FLOW_SETTINGS)"
+
+$(BUILD)/final.gds: $(BUILD)/gds.stamp
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final.def --gds $@ 2>&1 | tee $(BUILD)/logs/gds.log
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/final.def LAYOUT_ROUTED=1 IMAGE_FILE=$(BUILD)/reports/final.png \
+	    IMAGE_WIDTH=1400 openroad -no_init -no_splash -exit scripts/layout_image.tcl
+
+# Netlist, parasitics, abstract, timing models and constraints for the level above, each corner's model in
+# a session of its own
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(HANDOFF)/handoff.done
+
+$(BUILD)/handoff.stamp: $(BUILD)/6_final.odb $(BUILD)/6_final.spef FORCE
+	@$(STAMP) $@ $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(HANDOFF_INPUTS) --setting "$(FLOW_SETTINGS) $(HANDOFF_CORNERS)"
+
+$(HANDOFF)/handoff.done: $(BUILD)/handoff.stamp
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF) $(BUILD)/logs
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF)/bwm_func_views.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	    HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF)/bwm_func_views.sdc $(PNR) flow/handoff.tcl 2>&1 \
+	        | tee $(BUILD)/logs/handoff_$$corner.log; \
+	done
+	ls $(HANDOFF) > $@
 
 # Static drop of the grid at the typical corner, on the placed cells and the memories' stated power
 ir-drop: $(BUILD)/reports/ir_drop.rpt
