@@ -136,6 +136,40 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend chains $order
 }
 
+# Follow each synchronizer's first stage by its own second stage, so that the first stage feeds one
+# flip-flop alone, as a synchronizer must, also through its scan output
+proc register_name {flop} {
+    set name [string map {\\ ""} [[lindex $flop 0] getName]]
+    return [lindex [split $name {$}] 0]
+}
+set by_name {}
+foreach flop $flops {
+    dict set by_name [register_name $flop] $flop
+}
+set partners {}
+foreach flop $flops {
+    set name [register_name $flop]
+    if {[regsub {\.stage_1(\[[0-9]+\])?$} $name {.stage_2\1} partner] && [dict exists $by_name $partner]} {
+        dict set partners $name [dict get $by_name $partner]
+    }
+}
+set moved [lmap flop [dict values $partners] {lindex $flop 0}]
+set paired {}
+foreach chain $chains {
+    set order {}
+    foreach flop $chain {
+        if {[lindex $flop 0] in $moved} continue
+        lappend order $flop
+        set name [register_name $flop]
+        if {[dict exists $partners $name]} {
+            lappend order [dict get $partners $name]
+        }
+    }
+    lappend paired $order
+}
+set chains $paired
+puts "stitch: [dict size $partners] synchronizer first stages followed by their second stages"
+
 # Free every scan input from its tie
 set ties {}
 foreach flop $flops {

@@ -2,6 +2,9 @@ include = "signoff/bwm.limits.toml"
 name = "bwm-$variant"
 design = "design.json"
 
+# The AXI clock is the core clock divided by two outside, with aligned rising edges
+related_clocks = [["clk_core", "clk_axi"]]
+
 [vars]
 variant = "base"
 
@@ -124,8 +127,19 @@ what = "constant_output"
 names = ["s_axi_bresp_o[0]", "s_axi_rresp_o[0]"]
 reason = "the slave answers OKAY (0) or SLVERR (2), never EXOKAY or DECERR, so bit 0 of each response is always 0"
 
+# Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between the clocks of one scan chain hold the shifted bit for half a cycle"
+
 # Asynchronous inputs
 [[crossing]]
 scheme = "reset"
 from = ["reset_core_n_i", "reset_axi_n_i", "reset_sys_n_i"]
 reason = "each raw reset enters its own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_timestamp.gray_capture_q"]
+reason = "Gray count, taken into clk_core only when two synchronized samples agree"
