@@ -11,7 +11,7 @@ PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/place_re
 REPORT_INPUTS := flow/libraries.tcl flow/backend.tcl flow/stage_report.tcl flow/clock_slew.tcl $(SDC_FUNC)
 CTS_INPUTS := $(REPORT_INPUTS) flow/cts.tcl
 ROUTE_INPUTS := $(REPORT_INPUTS) flow/route.tcl
-ECO_INPUTS := $(REPORT_INPUTS) flow/eco.tcl
+ECO_INPUTS := $(REPORT_INPUTS) flow/eco.tcl $(SDC_SHIFT)
 GDS_INPUTS := flow/gds.py scripts/layout_image.tcl
 HANDOFF_INPUTS := flow/libraries.tcl flow/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT)
 HANDOFF_CORNERS := slow fast typical
@@ -28,6 +28,7 @@ export RESULTS_DIR = $(BUILD)
 export REPORTS_DIR = $(BUILD)/reports
 export PIN_TABLE
 export SDC_FILE = $(SDC_FUNC)
+export SHIFT_SDC_FILE = $(SDC_SHIFT)
 export PLACE_DENSITY
 
 .PHONY: pins floorplan pdn place cts route eco final gds handoff ir-drop layout-image floorplan-check

@@ -10,11 +10,11 @@ source $platform_dir/setRC.tcl
 set handoff $::env(RESULTS_DIR)/handoff
 file mkdir $handoff
 
-# Time with the constraints less their driving cells, which would count the slow library's buffer into
-# every arc of the model
+# Time on the routed parasitics, with the constraints less their driving cells, which would count the slow
+# library's buffer into every arc of the model
+read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
-read_spef $::env(RESULTS_DIR)/6_final.spef
 write_timing_model -corner $corner -library_name bwm_$corner $handoff/bwm_$corner.lib
 file copy -force $::env(RESULTS_DIR)/6_final.spef $handoff/bwm_$corner.spef
 puts "handoff: wrote bwm_$corner.lib and bwm_$corner.spef"

@@ -41,9 +41,10 @@ check_placement -verbose
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
 write_stage 5_route
 
-# Extract the routed wires and report on them; the database is written first, because extraction drops the
-# router's patches
+# Extract the routed wires and report on them, with the port delays counted again from the routed clock
+# arrival. The database is written first, because extraction drops the router's patches.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/5_route.spef
 read_spef $::env(RESULTS_DIR)/5_route.spef
+read_sdc $::env(SDC_FILE)
 stage_report 5_route [list "drc violations" [violation_count $reports/5_route_drc.rpt]]
