@@ -2,3 +2,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 01_trial_synthesis,5a90290,synthesis,-39.0,-1137.3,,,,11823.0,"57,943 cells, 12,263 flip-flops, 3.1% SLVT; slack by ideal clocks and fanout wires, no repair"
 02_trial_placement,b386a85,placement,-800.7,-819.3,-14.6,0,,13194.8,"62,645 cells; +53.9 ps with scan paths left out; chain 1 ended on a clk_sys flip-flop"
 03_scan_order,aed6036,placement,57.2,0.0,-14.8,0,,13194.7,"chains end on clk_core; lockup latches joined to the supplies; global route +44.3 ps"
+04_clock_tree,67b780a,clock tree,2.3,0.0,5.8,,,13683.4,"builder's tree from the west pin kept over a hand-built trunk; memory clock pins on buffers of their own; 3,755 hold buffers at a 5 ps margin; capture row within 9 ps of the mean"
+05_route,d4cf82b,route,8.0,0.0,4.7,0,0,13860.1,"after the synchronizer pairing of 382e292; 20% of tracks held back; nothing left to repair on extracted wires in either mode"
+06_signoff_quick,d4cf82b,sign-off,8.9,0.0,4.3,,,,"slack, electrical, clocks, sdc, constrained and exceptions passed; port registers 8.0 ps from the mean; typical clock slew 24.0 ps"
