@@ -19,8 +19,9 @@ ended 230 ps apart, and the AXI and system clocks got no tree at all.
 
    clk_core slow: 12103 sinks mean 382.0 min 272.3 max 502.0
       capture 448 mean 379.8 min 362.8 max 396.4
-   [WARNING CTS-0915] 28 clock net(s) may not reach the rails within a pulse ...
-                      slews of 854 and 636 ps
+
+The tree builder also warned of 28 clock nets whose edges, up to 854 ps,
+might not reach the rails within a pulse.
 
 The tree builder's own tree from the same pin does what the structure is for.
 Its first buffer stands 69 um east of the pin at mid-height, from where the
