@@ -10,11 +10,19 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set reports $::env(REPORTS_DIR)
 
-# Route globally; overflow stops the stage here
+# Route globally
 file delete -force $reports/5_1_grt_congestion.rpt $reports/5_1_grt_repaired_congestion.rpt $reports/5_route_drc.rpt
 global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
-stage_report 5_1_grt [list "groute overflow" "[violation_count $reports/5_1_grt_congestion.rpt] gcell edges"]
+set overflow [violation_count $reports/5_1_grt_congestion.rpt]
+stage_report 5_1_grt [list "groute overflow" "$overflow gcell edges"]
+
+# Stop on overflow, or on a setup miss of over 5% of the core period, which repair on the routes would
+# not close
+set worst_ps [expr {[sta::worst_slack_cmd max] * 1e12}]
+if {$overflow > 0 || $worst_ps < -0.05 * 943.4} {
+    error [format "route: %d gcell edges overflow and setup is %.1f ps on the global routes" $overflow $worst_ps]
+}
 
 # Repair what the global routes show, and route the changed nets again
 global_route -start_incremental
@@ -25,7 +33,11 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_repaired_congestion.rpt
 estimate_parasitics -global_routing
-stage_report 5_1_grt_repaired [list "groute overflow" "[violation_count $reports/5_1_grt_repaired_congestion.rpt] gcell edges"]
+set overflow [violation_count $reports/5_1_grt_repaired_congestion.rpt]
+stage_report 5_1_grt_repaired [list "groute overflow" "$overflow gcell edges"]
+if {$overflow > 0} {
+    error "route: $overflow gcell edges overflow after the repair"
+}
 
 # Check antennas. The kit's technology LEF states no antenna rules, so any finding means the LEF changed.
 check_antennas
