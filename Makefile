@@ -70,3 +70,11 @@ ci:
 	$(MAKE) eqcheck-place
 	$(MAKE) early-check
 	$(MAKE) floorplan-check
+
+# Whole sign-off of one variant: every stage to GDS and the views, the project's own checks, then the
+# sign-off command. The own checks run on the final layout.
+.PHONY: signoff
+signoff:
+	$(MAKE) gds handoff
+	$(MAKE) -k own-checks floorplan-check CHECK_STAGE=6_final
+	signoff run signoff/bwm.toml -D variant=$(VARIANT) --out build/signoff/bwm-$(VARIANT)
