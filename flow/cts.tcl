@@ -64,6 +64,7 @@ foreach iterm $memory_pins {
         [$nearest getName] [expr {$nearest_distance / 1000.0}]]
     incr index
 }
+global_connect
 detailed_placement
 
 # Read the constraints again on the built tree, so that the port delays count from the mean arrival

@@ -59,7 +59,9 @@ if {$repairs || $drc_fails} {
     detailed_route -output_drc $reports/6_final_drc.rpt -verbose 1
 }
 
-# Write the final layout before extraction, which drops the router's patches
+# Join new cells to the supplies, and write the final layout before extraction, which drops the router's
+# patches
+global_connect
 write_stage 6_final
 write_def $::env(RESULTS_DIR)/final.def
 extract_parasitics -ext_model_file $rules

@@ -51,6 +51,7 @@ check_placement -verbose
 
 # Route in detail
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+global_connect
 write_stage 5_route
 
 # Extract the routed wires and report on them, with the port delays counted again from the routed clock
