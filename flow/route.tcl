@@ -19,8 +19,9 @@ stage_report 5_1_grt [list "groute overflow" "$overflow gcell edges"]
 
 # Stop on overflow, or on a setup miss of over 5% of the core period, which repair on the routes would
 # not close
+set period [get_property [get_clocks clk_core] period]
 set worst_ps [expr {[sta::worst_slack_cmd max] * 1e12}]
-if {$overflow > 0 || $worst_ps < -0.05 * 943.4} {
+if {$overflow > 0 || $worst_ps < -0.05 * $period} {
     error [format "route: %d gcell edges overflow and setup is %.1f ps on the global routes" $overflow $worst_ps]
 }
 
