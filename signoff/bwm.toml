@@ -1,4 +1,4 @@
-include = "signoff/bwm.limits.toml"
+include = ["signoff/bwm.limits.toml", "signoff/bwm-$variant.outline.toml"]
 name = "bwm-$variant"
 design = "design.json"
 
