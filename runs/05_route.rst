@@ -110,5 +110,5 @@ diode cell exists to repair with. The kit's DRC deck was run by hand on six
 windows of 10 um cut from the GDS (tile logic, a bank memory's pin edge, a
 record memory, the south and north pin rows and the west clock pins). Inside
 a margin of 0.6 um they showed only rules that stock blocks break too, and
-latch-up markers that come from cutting a window without its taps. The rest
-of the die and LVS were not checked.
+latch-up markers that come from cutting a window without its taps. The
+sign-off deck checks on the later layout of run 07 passed.

@@ -47,3 +47,28 @@ The worst slew is now on a scan enable pin of the bank in tile 6, at the end
 of the scan_en_i buffer tree. It is held constant in both modes, so the slew
 bears on no timed path, but it is the electrical figure closest to its
 limit.
+
+Layout checks
+-------------
+
+The same layout then went through the layout and deck checks of sign-off,
+in two partial runs (build/signoff/backend_3 and backend_4). Placement,
+macros, grid, routing, DRC and LVS passed, and antenna has no rules to judge
+in this kit.
+
+::
+
+   pass legal | check_placement: clean
+   pass pins | 0 supply pins are on no net of their kind
+   pass opens | 0 of 71746 signal nets open
+   pass rules | 0 violations
+   pass top_layer | 0 nets above M7
+   PASS  drc          3 of 3 items passed, 437 s
+           note: the deck ran on 56 of the die's 276 windows; --seed draws others
+   PASS  lvs          7 of 7 items passed, 141 s
+
+The DRC deck ran on 56 of the die's 276 windows of 10 um, so most of the die
+is still unchecked by it, and LVS traced metal and vias to the cells' pins
+without extracting devices. Power, IR drop and the netlist checks were not
+run.
+
