@@ -48,6 +48,18 @@ of the scan_en_i buffer tree. It is held constant in both modes, so the slew
 bears on no timed path, but it is the electrical figure closest to its
 limit.
 
+Memory clocks
+-------------
+
+The memory clock pins reach 187 to 268 ps at the slow corner, against a mean
+of 262.5 ps at the registers. Their buffers are fed from the parent net of
+the nearest leaf buffer, and some leaves sit higher in the tree than the
+registers' last level, so several memories are clocked up to 76 ps early.
+That favours the read paths of the bank loop and costs the writes, and every
+memory path still has 26 ps of setup and 12 ps of hold in hand, so the tree
+was left so. Feeding each memory from the parent of the leaf that drives its
+nearest ungated register would bring them to the mean.
+
 Layout checks
 -------------
 
