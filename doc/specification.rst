@@ -446,6 +446,39 @@ locked limits of the base variant.
    * - narrow core at 55%
      - the same height, 221 x 51/55 = about 205 um wide
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 384eb22, the last change under ``rtl/``. From
+then on an RTL change needs a reason from a report, a review finding or a
+failing test. The frozen netlist replaces the estimate above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Frozen netlist
+   * - cells, macros aside
+     - 57,933, of which 12,263 flip-flops and 148 clock gates
+   * - cell area, flip-flops as their scan twins
+     - 9,506.4 um2
+   * - macro area
+     - 3,277.1 um2
+   * - base core at 51 %
+     - 224.100 x 112.050 um (415 rows), 50.91 % filled
+   * - base die
+     - 228.420 x 114.210 um, 2.000:1
+   * - narrow core at 55 %
+     - 207.792 x 112.050 um, 54.90 % filled
+   * - narrow die
+     - 212.112 x 114.210 um
+
+The base outline is held by ``signoff/bwm-base.outline.toml`` and the narrow
+outline by ``signoff/bwm-narrow.outline.toml``. The north, south and west pin
+coordinates were computed once from the frozen area into ``flow/pins.csv``,
+which both revisions read.
+
 The floorplan follows the data flow from the south edge to the north.
 
 #. The capture row lies along the south edge. The 432 capture flip-flops and
@@ -514,12 +547,36 @@ the narrow variant. The two revisions are the variants ``base`` and
 Clock tree
 ----------
 
-The core clock enters at the middle of the west edge. A trunk runs east along
-the tile band, and a dedicated balanced branch feeds the capture row, so that
-the port registers stay near the mean arrival that the port budgets count
-from. The SRAM clock pins hang on the register tree rather than on a separate
-tree. ``clk_axi`` and ``clk_sys`` have small trees in the hub. The slew at
-each clock pin must stay under 60 ps at the typical corner.
+The core clock enters at the middle of the west edge, and its tree runs east
+along the tile band. The tree builder balances every register of the core
+clock, the capture row and the over-limit flip-flops included, against one
+target, so that the port registers stay near the mean arrival that the port
+budgets count from. A hand-built trunk with one tap for each tile column was
+tried first. The builder balanced the listed tap nets only against
+themselves, which left them about 230 ps apart with slews up to 854 ps, so
+the built tree has no separate branch for the capture row.
+
+The SRAM clock pins are taken off before the tree is built and hang on the
+register tree afterwards, each through a buffer of its own at the pin, fed
+from the nearest leaf's parent net. ``clk_axi`` and ``clk_sys`` have small
+trees of their own in the hub. The slew at each clock pin must stay under
+60 ps at the typical corner.
+
+.. list-table:: Core clock tree of the signed-off base revision
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - latency at the slow corner
+     - 254 to 270 ps, mean 263.7 ps
+   * - skew
+     - 18.2 ps
+   * - port registers from the mean arrival
+     - 8.4 ps, limit 47.2 ps
+   * - clock pin slew at the typical corner
+     - 24.1 ps
+   * - memory clock pins
+     - up to 76 ps before the mean of the registers
 
 Power grid
 ----------

@@ -6,3 +6,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 05_route,d4cf82b,route,8.0,0.0,4.7,0,0,13860.1,"after the synchronizer pairing of 382e292; 20% of tracks held back; nothing left to repair on extracted wires in either mode"
 06_signoff_quick,d4cf82b,sign-off,8.9,0.0,4.3,,,,"slack, electrical, clocks, sdc, constrained and exceptions passed; port registers 8.0 ps from the mean; typical clock slew 24.0 ps"
 07_supply_pins,2f26b14,sign-off,10.6,0.0,4.3,0,0,13858.7,"36 supply pins of the memory clock buffers joined to the grid; quick sign-off passed again, and placement, macros, grid, routing, drc and lvs passed"
+08_signoff_base,313d9f8,sign-off,10.6,0.0,4.3,0,0,13858.7,"SIGNOFF PASS, 28 checks; IR drop 0.98 %; power 98.5 mW; own checks pass; recorded into runs/signoff.csv"
