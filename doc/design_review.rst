@@ -129,7 +129,11 @@ held (R rows from the first reading, S rows from a second).
      - The specification states a 20 ps maximum, which the top level checks.
        The constraints add it to the setup and hold uncertainty between the
        two clocks.
-     - timing sign-off of the functional mode with that uncertainty
+     - timing sign-off of the functional mode with that uncertainty: on
+       the signed-off base layout the worst hold between the two clocks is
+       +11.7 ps (``clk_axi`` to ``clk_core``) and +37.0 ps the other way,
+       both at the fast corner with 28 ps of uncertainty
+       (runs/signoff/bwm-base_core_axi_hold.txt)
    * - S2
      - A single record latch returns another record's words when two
        readers interleave, and an AXI reset between words leaves the latch
@@ -138,4 +142,6 @@ held (R rows from the first reading, S rows from a second).
      - The latch holds the record number and a valid bit that either reset
        clears. Words 1 to 3 answer SLVERR unless they match. Two readers of
        one record must hold a software lock.
-     - ``registers`` case and ``reset_axi`` run
+     - ``registers`` case (word 1 of record A after word 0 of record B
+       answers SLVERR) and ``reset_axi`` run (word 1 after an AXI reset
+       answers SLVERR); both pass on the RTL and on both netlists
