@@ -119,13 +119,22 @@ use M1 to M7, and M8 and M9 carry only power. The block keeps its static
 IR drop within 3% (21 mV at 0.7 V at the typical corner), counted from its
 supply pins. The drop of the top-level grid up to those pins adds to it,
 so you must budget the two together. The block's macros alone draw about
-73 mW, as derived in the specification, section Power grid.
+73 mW, as derived in the specification, section Power grid. On the
+signed-off base revision the block used 0.98 % (6.9 mV) of its 3 % at
+98.5 mW, fed evenly over its M9 straps, which leaves about 2 % for the grid
+above it. If your grid feeds the straps at a few points only, the block's
+own share grows, and you should run the drop again with your feed points.
 
 Hand-off views
 --------------
 
-For each revision the Makefile builds these views into build/bwm-base/ or
-build/bwm-narrow/.
+For each revision ``make handoff`` builds these views into
+``build/bwm-base/handoff/`` or ``build/bwm-narrow/handoff/``, and
+``make gds`` writes ``final.gds`` beside them. The Liberty models are
+written one corner per session, from an SDC without the driving cells, and
+leave out the block's exceptions that use ``-through`` or ``-to``, so they
+are slightly pessimistic. The kit has one set of extraction rules, so the
+three SPEF files are one extraction.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +151,7 @@ build/bwm-narrow/.
    * - LEF abstract
      - outline, pins and obstructions
    * - Liberty timing model
-     - one per corner, slow and fast
+     - one per corner, slow, typical and fast
    * - SPEF
      - parasitics of the routed block
    * - pin comparison
