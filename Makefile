@@ -61,7 +61,8 @@ place-check: $(BUILD)/3_place.odb
 early-check: $(BUILD)/3_place.odb
 	signoff run signoff/bwm.toml --early $(BUILD)/3_place.def --out build/signoff/early-$(VARIANT)
 
-# Continuous integration: the model's tests, the function checks, and the flow through placement
+# Continuous integration: the model's tests, the function checks, the flow through placement and the own
+# checks on the placed layout
 ci:
 	python3 -m pytest -q -p no:cacheprovider model/tests
 	signoff run signoff/bwm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -70,6 +71,7 @@ ci:
 	$(MAKE) eqcheck-place
 	$(MAKE) early-check
 	$(MAKE) floorplan-check
+	$(MAKE) own-checks CHECK_STAGE=3_place
 
 # Whole sign-off of one variant: every stage to GDS and the views, the project's own checks, then the
 # sign-off command. The own checks run on the final layout.
