@@ -762,3 +762,21 @@ the power grid and the IR drop. Scripts of the project cover the rest:
 * the slew at each clock pin of the routed layout.
 
 Results are recorded in runs/ and in the README's table of targets.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+One mutant of the drawn 30 survives every run: the clock of the record sums
+memory inverted at its pin. The memory's inputs come from registers of the
+rising edge, so a falling-edge memory takes the same address, data and
+enable half a cycle earlier, and its read data is ready half a cycle
+earlier too. It would return other data only to a second read of another
+word in the very next cycle, and the record reads are never closer than two
+``clk_axi`` cycles apart. No test at the ports can therefore see it in a
+simulation without delays. Timing sign-off, which times the memory's pins
+against the rising edge, is what guards this connection.
+
+The bench drives ``clk_core_i`` and ``clk_axi_i`` with coincident edges,
+so the 20 ps allowance between the two clock pins is checked by timing
+alone, and the two-sample agreement of the timestamp is checked only as far
+as a simulation without metastability can show it.
