@@ -14,6 +14,11 @@ file mkdir $reports
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Hold back the same 20% of every layer as the routing stage. The routability-driven spreading judges the
+# routes it makes against this capacity, and without it let the narrow core crowd the tap broadcast in the
+# tiles past what the global route then accepts.
+set_global_routing_layer_adjustment M2-M7 0.2
+
 # Spread the cells with every tile fenced into its column, for short wires and room to route
 set density $::env(PLACE_DENSITY)
 global_placement -routability_driven -density $density
