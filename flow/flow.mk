@@ -150,3 +150,23 @@ $(BUILD)/reports/3_place.png: $(BUILD)/3_place.odb scripts/layout_image.tcl
 floorplan-check: $(BUILD)/3_place.odb
 	python3 checks/floorplan_check.py --def $(BUILD)/3_place.def --netlist $(BUILD)/synth.v --pins $(PIN_TABLE) \
 	    --variant $(VARIANT) --flow-dir flow
+
+# Pins of the two revisions side by side, for the level above. The layouts are not prerequisites, so that the
+# comparison never starts the router for the other variant.
+COMPARE_DIR := build/handoff_compare
+PIN_COMPARE = python3 scripts/pin_compare.py --base build/bwm-base/final.def
+
+.PHONY: pin-compare pin-compare-bad
+pin-compare:
+	$(PIN_COMPARE) --narrow build/bwm-narrow/final.def --output $(COMPARE_DIR)
+
+# Move one north pin by a track in a copy of the narrow layout, and require the comparison to fail on it
+pin-compare-bad:
+	mkdir -p $(COMPARE_DIR)/bad
+	awk '$$1 == "-" && $$2 == "irq_o" { pin = 1 } pin && $$2 == "FIXED" { $$4 += 48; pin = 0 } { print }' \
+	    build/bwm-narrow/final.def > $(COMPARE_DIR)/bad/final.def
+	if $(PIN_COMPARE) --narrow $(COMPARE_DIR)/bad/final.def --output $(COMPARE_DIR)/bad \
+	    | tee $(COMPARE_DIR)/bad/pin_compare.log; then \
+	    echo "pin-compare: FAIL, the moved pin passed"; exit 1; fi
+	grep -q "irq_o: moved" $(COMPARE_DIR)/bad/pin_compare.log || { echo "pin-compare: FAIL, not failed on irq_o"; exit 1; }
+	@echo "pin-compare: the moved pin failed as it should"
