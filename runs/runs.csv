@@ -7,3 +7,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 06_signoff_quick,d4cf82b,sign-off,8.9,0.0,4.3,,,,"slack, electrical, clocks, sdc, constrained and exceptions passed; port registers 8.0 ps from the mean; typical clock slew 24.0 ps"
 07_supply_pins,2f26b14,sign-off,10.6,0.0,4.3,0,0,13858.7,"36 supply pins of the memory clock buffers joined to the grid; quick sign-off passed again, and placement, macros, grid, routing, drc and lvs passed"
 08_signoff_base,313d9f8,sign-off,10.6,0.0,4.3,0,0,13858.7,"SIGNOFF PASS, 28 checks; IR drop 0.98 %; power 98.5 mW; own checks pass; recorded into runs/signoff.csv"
+09_narrow_first,2a8aa2d,global route,-0.2,-0.2,1.2,2,,13735.4,"narrow outline, frozen netlist; stopped at the routing gate on 2 M2 gcell edges in tile 3 where the tap broadcast crosses the filters; placement spread its cells against the full track capacity"
+09_narrow_route,bbd32df,route,42.2,0.0,3.9,0,0,13818.8,"placement holds back the routing stage's 20% of every layer; 0 overflow and +6.9 ps on global routes; nothing left to repair on extracted wires; 67,877 cells, 59.7 %"
+09_narrow_signoff_quick,bbd32df,sign-off,45.7,0.0,3.4,,0,13818.8,"slack, electrical, clocks, sdc, constrained, exceptions, placement, macros, grid and routing passed; port registers 8.5 ps from the mean; typical clock slew 24.1 ps; pin comparison with the base passed"
+10_base_place_reserve,bbd32df,sign-off,28.2,0.0,5.7,0,0,13810.6,"base again with the placement reserve; flow +24.0 ps routed; the same ten checks of the quick sign-off passed; typical clock slew 31.0 ps; full sign-off of run 08 is for the earlier layout"
