@@ -73,10 +73,17 @@ ci:
 	$(MAKE) floorplan-check
 	$(MAKE) own-checks CHECK_STAGE=3_place
 
-# Whole sign-off of one variant: every stage to GDS and the views, the project's own checks, then the
-# sign-off command. The own checks run on the final layout.
-.PHONY: signoff
+# Whole sign-off: for each variant every stage to GDS and the views, the project's own checks on the final
+# layout and the sign-off command, then the pin comparison of the two revisions
+.PHONY: signoff signoff-variant
 signoff:
+	status=0; \
+	$(MAKE) -k signoff-variant VARIANT=base || status=1; \
+	$(MAKE) -k signoff-variant VARIANT=narrow || status=1; \
+	$(MAKE) pin-compare || status=1; \
+	exit $$status
+
+signoff-variant:
 	$(MAKE) gds handoff
 	$(MAKE) -k own-checks floorplan-check CHECK_STAGE=6_final
 	signoff run signoff/bwm.toml -D variant=$(VARIANT) --out build/signoff/bwm-$(VARIANT)
