@@ -11,3 +11,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 09_narrow_route,bbd32df,route,42.2,0.0,3.9,0,0,13818.8,"placement holds back the routing stage's 20% of every layer; 0 overflow and +6.9 ps on global routes; nothing left to repair on extracted wires; 67,877 cells, 59.7 %"
 09_narrow_signoff_quick,bbd32df,sign-off,45.7,0.0,3.4,,0,13818.8,"slack, electrical, clocks, sdc, constrained, exceptions, placement, macros, grid and routing passed; port registers 8.5 ps from the mean; typical clock slew 24.1 ps; pin comparison with the base passed"
 10_base_place_reserve,bbd32df,sign-off,28.2,0.0,5.7,0,0,13810.6,"base again with the placement reserve; flow +24.0 ps routed; the same ten checks of the quick sign-off passed; typical clock slew 31.0 ps; full sign-off of run 08 is for the earlier layout"
+11_signoff_narrow,bbd32df,sign-off,45.7,0.0,3.4,0,0,13818.8,"SIGNOFF PASS, 28 checks; IR drop 0.97 %; power 99.3 mW; own checks pass; narrow outline 207.792 x 112.050 um core"
+11_signoff_base,25ef82e,sign-off,28.2,0.0,5.7,0,0,13810.6,"SIGNOFF PASS, 28 checks; IR drop 0.98 %; power 98.0 mW; own checks pass; pin comparison with the narrow revision passes"

@@ -1,16 +1,31 @@
 name,figure,value
 bwm-base,bench_cycles,7287
 bwm-base,bench_records_per_cycle,8
-bwm-base,cell_area_um2,10581.6
+bwm-base,cell_area_um2,10533.5
 bwm-base,core_area_um2,25110.4
 bwm-base,die_area_um2,26087.8
 bwm-base,excepted_endpoints,284
 bwm-base,exceptions,12
-bwm-base,hold_slack_ns,0.004331
+bwm-base,hold_slack_ns,0.005714
 bwm-base,max_delays_ns,0.9434
 bwm-base,period_ns,0.9434
-bwm-base,power_mw,98.5496
-bwm-base,setup_slack_ns,0.010638
+bwm-base,power_mw,97.9871
+bwm-base,setup_slack_ns,0.028209
 bwm-base,synth_cells,57933
 bwm-base,timed_endpoints,51008
-bwm-base,wire_length_um,460448
+bwm-base,wire_length_um,461575
+bwm-narrow,bench_cycles,7287
+bwm-narrow,bench_records_per_cycle,8
+bwm-narrow,cell_area_um2,10541.7
+bwm-narrow,core_area_um2,23283.1
+bwm-narrow,die_area_um2,24225.3
+bwm-narrow,excepted_endpoints,284
+bwm-narrow,exceptions,12
+bwm-narrow,hold_slack_ns,0.003428
+bwm-narrow,max_delays_ns,0.9434
+bwm-narrow,period_ns,0.9434
+bwm-narrow,power_mw,99.292
+bwm-narrow,setup_slack_ns,0.04567
+bwm-narrow,synth_cells,57933
+bwm-narrow,timed_endpoints,51008
+bwm-narrow,wire_length_um,470643
