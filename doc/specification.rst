@@ -562,21 +562,24 @@ from the nearest leaf's parent net. ``clk_axi`` and ``clk_sys`` have small
 trees of their own in the hub. The slew at each clock pin must stay under
 60 ps at the typical corner.
 
-.. list-table:: Core clock tree of the signed-off base revision
+.. list-table:: Core clock tree of the signed-off revisions
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - latency at the slow corner
-     - 254 to 270 ps, mean 263.7 ps
+     - Base
+     - Narrow
+   * - mean latency at the slow corner
+     - 260.2 ps
+     - 246.9 ps
    * - skew
-     - 18.2 ps
+     - 13.6 ps
+     - 17.1 ps
    * - port registers from the mean arrival
-     - 8.4 ps, limit 47.2 ps
+     - 6.1 ps
+     - 8.5 ps
    * - clock pin slew at the typical corner
+     - 31.0 ps
      - 24.1 ps
-   * - memory clock pins
-     - up to 76 ps before the mean of the registers
 
 Power grid
 ----------
