@@ -86,3 +86,18 @@ python3 scripts/drop_ports.py $(BUILD)/3_place.v $(EQCHECK_PLACE_DIR)/in/place.v
 sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBERTY@|$(LIBERTY_PLACED_LIST)|" -e "s|@THREADS@|$(SYNTH_THREADS)|" $(EQCHECK_PLACE_JOB) > $(EQCHECK_PLACE_DIR)/job.yaml
 cd $$(realpath $(EQCHECK_PLACE_DIR)) && eqcheck --config job.yaml 2>&1 | tee eqcheck.out
 endef
+
+# Names that the build uses for the equivalence steps; the verdict line is kept as the pass file
+EQUIV_SYNTH_INPUTS = $(EQCHECK_INPUTS)
+EQUIV_PLACE_INPUTS = $(EQCHECK_PLACE_INPUTS)
+EQUIV_SETTINGS = $(EQCHECK_SETTINGS)
+
+define run_equivalence_synth
+$(run_eqcheck_synth)
+grep Verdict $(EQCHECK_DIR)/eqcheck.out > $@
+endef
+
+define run_equivalence_place
+$(run_eqcheck_place)
+grep Verdict $(EQCHECK_PLACE_DIR)/eqcheck.out > $@
+endef
