@@ -16,7 +16,7 @@ include tools/tools.mk
 -include flow/flow.mk
 include checks/checks.mk
 
-.PHONY: synth eqcheck-synth FORCE
+.PHONY: synth equivalence-synth FORCE
 FORCE:
 
 # Synthesis
@@ -29,29 +29,27 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	$(run_synthesis)
 
 # Equivalence of the synthesized netlist with the RTL
-eqcheck-synth: $(BUILD)/eqcheck_synth.pass
+equivalence-synth: $(BUILD)/equivalence_synth.pass
 
-$(BUILD)/eqcheck_synth.stamp: $(BUILD)/synth.v FORCE
-	@$(STAMP) $@ $(RTL) $(BUILD)/synth.v $(EQCHECK_INPUTS) --setting "$(EQCHECK_SETTINGS)"
+$(BUILD)/equivalence_synth.stamp: $(BUILD)/synth.v FORCE
+	@$(STAMP) $@ $(RTL) $(BUILD)/synth.v $(EQUIV_SYNTH_INPUTS) --setting "$(EQUIV_SETTINGS)"
 
-$(BUILD)/eqcheck_synth.pass: $(BUILD)/eqcheck_synth.stamp
-	$(run_eqcheck_synth)
-	grep Verdict $(EQCHECK_DIR)/eqcheck.out > $@
+$(BUILD)/equivalence_synth.pass: $(BUILD)/equivalence_synth.stamp
+	$(run_equivalence_synth)
 
 # Netlist of the placed layout
 $(BUILD)/3_place.v: $(BUILD)/3_place.odb flow/write_netlist.tcl
 	NETLIST_DATABASE=$(BUILD)/3_place.odb NETLIST_FILE=$@ $(PNR) flow/write_netlist.tcl > $(BUILD)/logs/3_place_netlist.log 2>&1
 
 # Equivalence of the placed netlist with the RTL
-.PHONY: eqcheck-place place-check early-check ci
-eqcheck-place: $(BUILD)/eqcheck_place.pass
+.PHONY: equivalence-place place-check early-check ci
+equivalence-place: $(BUILD)/equivalence_place.pass
 
-$(BUILD)/eqcheck_place.stamp: $(BUILD)/3_place.v FORCE
-	@$(STAMP) $@ $(RTL) $(BUILD)/3_place.v $(EQCHECK_PLACE_INPUTS) --setting "$(EQCHECK_SETTINGS)"
+$(BUILD)/equivalence_place.stamp: $(BUILD)/3_place.v FORCE
+	@$(STAMP) $@ $(RTL) $(BUILD)/3_place.v $(EQUIV_PLACE_INPUTS) --setting "$(EQUIV_SETTINGS)"
 
-$(BUILD)/eqcheck_place.pass: $(BUILD)/eqcheck_place.stamp
-	$(run_eqcheck_place)
-	grep Verdict $(EQCHECK_PLACE_DIR)/eqcheck.out > $@
+$(BUILD)/equivalence_place.pass: $(BUILD)/equivalence_place.stamp
+	$(run_equivalence_place)
 
 # Unconstrained endpoints, unmatched constraints, illegal macros and loose supplies of the placed layout
 place-check: $(BUILD)/3_place.odb
@@ -68,7 +66,7 @@ ci:
 	signoff run signoff/bwm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) place-check
-	$(MAKE) eqcheck-place
+	$(MAKE) equivalence-place
 	$(MAKE) early-check
 	$(MAKE) floorplan-check
 	$(MAKE) own-checks CHECK_STAGE=3_place
