@@ -11,6 +11,9 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC_FUNC := constraints/bwm_func.sdc
 SDC_SHIFT := constraints/bwm_shift.sdc
 STAMP := python3 scripts/stamp.py
+comma := ,
+empty :=
+space := $(empty) $(empty)
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -57,23 +60,34 @@ place-check: $(BUILD)/3_place.odb
 
 # Constraints and taps of the placed layout, by the sign-off command
 early-check: $(BUILD)/3_place.odb
-	signoff run signoff/bwm.toml --early $(BUILD)/3_place.def --out build/signoff/early-$(VARIANT)
+	signoff run signoff/bwm.toml -D variant=$(VARIANT) --early $(BUILD)/3_place.def --out build/signoff/early-$(VARIANT)
 
-# Continuous integration: the model's tests, the function checks, the flow through placement and the own
-# checks on the placed layout
+# Continuous integration: the model's tests, the function checks, both variants through placement with their
+# checks, the pins of the two placed layouts side by side, and the own checks on the base's placed layout
+.PHONY: ci-layout
 ci:
 	python3 -m pytest -q -p no:cacheprovider model/tests
 	signoff run signoff/bwm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) ci-layout VARIANT=base
+	$(MAKE) ci-layout VARIANT=narrow
+	$(MAKE) pin-compare-placed
+	$(MAKE) own-checks CHECK_STAGE=3_place
+
+ci-layout:
 	$(MAKE) place
 	$(MAKE) place-check
 	$(MAKE) equivalence-place
 	$(MAKE) early-check
 	$(MAKE) floorplan-check
-	$(MAKE) own-checks CHECK_STAGE=3_place
 
 # Whole sign-off: for each variant every stage to GDS and the views, the project's own checks on the final
-# layout and the sign-off command, then the pin comparison of the two revisions
-.PHONY: signoff signoff-variant
+# layout, the sign-off command and two further draws of its DRC windows; then the pin comparison of the two
+# revisions. SIGNOFF_FLAGS passes options to the sign-off run, such as --record.
+.PHONY: signoff signoff-variant signoff-checks signoff-run
+SIGNOFF_JOBS ?= 7
+SIGNOFF_FLAGS ?=
+DRC_SEEDS := 2 3
+DRC_JOBS ?= 3
 signoff:
 	status=0; \
 	$(MAKE) -k signoff-variant VARIANT=base || status=1; \
@@ -83,5 +97,21 @@ signoff:
 
 signoff-variant:
 	$(MAKE) gds handoff
-	$(MAKE) -k own-checks floorplan-check CHECK_STAGE=6_final
-	signoff run signoff/bwm.toml -D variant=$(VARIANT) --out build/signoff/bwm-$(VARIANT)
+	status=0; \
+	$(MAKE) -k own-checks check-clock-slew floorplan-check CHECK_STAGE=6_final || status=1; \
+	$(MAKE) -k -j 3 signoff-checks || status=1; \
+	exit $$status
+
+signoff-run:
+	signoff run signoff/bwm.toml -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bwm-$(VARIANT)
+
+# The sign-off run beside the DRC check on other windows of the die, one run for each seed; then the windows
+# that each drew
+signoff-checks: signoff-run $(foreach seed,$(DRC_SEEDS),drc-draw-$(seed))
+	$(PYTHON_EXE) scripts/drc_windows.py --gds $(BUILD)/final.gds --draw main=build/signoff/bwm-$(VARIANT) \
+	    $(foreach seed,$(DRC_SEEDS),--draw seed$(seed)=build/signoff/bwm-$(VARIANT)-drc-seed$(seed)) \
+	    | tee build/signoff/drc-draws-$(VARIANT).txt
+
+drc-draw-%:
+	signoff run signoff/bwm.toml -D variant=$(VARIANT) -j $(DRC_JOBS) --only drc --seed $* \
+	    --out build/signoff/bwm-$(VARIANT)-drc-seed$*

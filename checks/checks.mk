@@ -10,7 +10,7 @@ CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := sim/fakeregfile_64x64.v sim/fakeram_256x64.v
 RTL_MODELS := sim/ICGx1_ASAP7_75t_L.v $(MACRO_MODELS)
 
-.PHONY: own-checks check-scan check-four-state check-vt check-bad-inputs
+.PHONY: own-checks check-scan check-four-state check-vt check-clock-slew check-bad-inputs
 
 own-checks: check-scan check-four-state check-vt
 
@@ -39,6 +39,31 @@ check-four-state:
 # Count the threshold flavours of the placed cells
 check-vt:
 	python3 checks/vt_share.py $(CHECK_LAYOUT)
+
+# Slew at every pin of the clock trees of the final layout, at each corner in each mode, one session each:
+# $(call clock_slew_tables,DATABASE,SPEF,FOLDER,CORNERS,MODES). Old tables are removed first, so that none
+# can stand in for a session that failed.
+CLOCK_SLEW_CORNERS := slow typical fast
+CLOCK_SLEW_MODES := func shift
+CLOCK_SLEW_DIR = $(CHECK_DIR)/clock_slew
+CLOCK_SLEW_JUDGE = python3 checks/clock_tree_slew.py $(foreach mode,$(5),--sdc $(mode)=constraints/bwm_$(mode).sdc) \
+    --corners $(subst $(space),$(comma),$(strip $(4))) \
+    $(foreach corner,$(4),$(foreach mode,$(5),--table $(corner):$(mode)=$(3)/$(corner)_$(mode).csv))
+
+define clock_slew_tables
+rm -rf $(3)
+mkdir -p $(3)
+for corner in $(4); do for mode in $(5); do \
+    SLEW_DATABASE=$(1) SLEW_SPEF=$(2) SLEW_CORNER=$$corner SLEW_SDC=constraints/bwm_$$mode.sdc \
+    SLEW_TABLE=$(3)/$${corner}_$$mode.csv $(PNR) checks/clock_tree_slew.tcl > $(3)/$${corner}_$$mode.log 2>&1 \
+    || { tail -20 $(3)/$${corner}_$$mode.log; echo "checks: FAIL, no clock tree slew at $$corner in $$mode"; exit 1; }; \
+done; done
+endef
+
+check-clock-slew:
+	@test -f $(BUILD)/6_final.odb || { echo "checks: FAIL, no final layout $(BUILD)/6_final.odb"; exit 1; }
+	$(call clock_slew_tables,$(BUILD)/6_final.odb,$(BUILD)/6_final.spef,$(CLOCK_SLEW_DIR),$(CLOCK_SLEW_CORNERS),$(CLOCK_SLEW_MODES))
+	$(call CLOCK_SLEW_JUDGE,,,$(CLOCK_SLEW_DIR),$(CLOCK_SLEW_CORNERS),$(CLOCK_SLEW_MODES))
 
 # Run a check on a bad input and require its failing verdict: $(call expect_failure,NAME,VERDICT,COMMAND)
 define expect_failure
@@ -75,3 +100,12 @@ check-bad-inputs: $(CHECK_NETLIST)
 	    --simulator "$(SIM_CHECK_RTL)" --work $(CHECK_DIR)/four_state_bad)
 
 	$(call expect_failure,vt,SLVT share 30.0 %,python3 checks/vt_share.py tests/cases/checks/slvt_heavy.v)
+
+# Shrink the core clock's root buffer in a copy of the final layout, on the same parasitics
+	@test -f $(BUILD)/6_final.odb || { echo "checks: FAIL, no final layout $(BUILD)/6_final.odb"; exit 1; }
+	mkdir -p $(CHECK_DIR)/clock_slew_bad_layout
+	SLEW_DATABASE=$(BUILD)/6_final.odb SLEW_BAD_DATABASE=$(CHECK_DIR)/clock_slew_bad_layout/6_final.odb \
+	    $(PNR) checks/clock_slew_bad.tcl > $(CHECK_DIR)/clock_slew_bad_layout/bad.log 2>&1
+	$(call clock_slew_tables,$(CHECK_DIR)/clock_slew_bad_layout/6_final.odb,$(BUILD)/6_final.spef,$(CHECK_DIR)/clock_slew_bad,slow,func)
+	$(call expect_failure,clock_slew,OVER,\
+	    $(call CLOCK_SLEW_JUDGE,,,$(CHECK_DIR)/clock_slew_bad,slow,func))

@@ -11,6 +11,10 @@ create_clock -name clk_core -period $core_period [get_ports clk_core_i]
 create_clock -name clk_axi -period $axi_period -waveform [list 0 $core_period] [get_ports clk_axi_i]
 create_clock -name clk_sys -period $sys_period [get_ports clk_sys_i]
 
+# Clock transition limit at every pin of the clock trees, at every corner (specification, Clocking: clock
+# transition limit)
+set_max_transition -clock_path 75.0 [all_clocks]
+
 # Uncertainty
 set setup_uncertainty 28.0
 set hold_uncertainty 8.0

@@ -8,7 +8,8 @@ FLOW_COMMON := flow/libraries.tcl flow/scan.tcl flow/groups.tcl
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl $(PIN_TABLE)
 PDN_INPUTS := $(FLOW_COMMON) flow/pdn.tcl
 PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/place_report.tcl $(SDC_FUNC)
-REPORT_INPUTS := flow/libraries.tcl flow/backend.tcl flow/stage_report.tcl flow/clock_slew.tcl $(SDC_FUNC)
+REPORT_INPUTS := flow/libraries.tcl flow/backend.tcl flow/stage_report.tcl checks/clock_tree_slew.tcl \
+    checks/clock_tree_slew.py $(SDC_FUNC)
 CTS_INPUTS := $(REPORT_INPUTS) flow/cts.tcl
 ROUTE_INPUTS := $(REPORT_INPUTS) flow/route.tcl
 ECO_INPUTS := $(REPORT_INPUTS) flow/eco.tcl $(SDC_SHIFT)
@@ -43,9 +44,11 @@ mkdir -p $(BUILD)/logs $(BUILD)/reports
 $(PNR) flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(2).log
 endef
 
-# Slew at every clock pin of a stage at the typical corner
+# Slew at every pin of the clock trees of a stage, at the slow corner in the functional mode, as a report; the
+# own check judges the final layout at every corner and mode
 define clock_slew
-FLOW_STAGE=$(1) $(PNR) flow/clock_slew.tcl 2>&1 | tee $(BUILD)/logs/$(1)_clock_slew.log
+$(call clock_slew_tables,$(BUILD)/$(1).odb,$(BUILD)/$(1).spef,$(BUILD)/reports/$(1)_clock_slew,slow,func)
+$(call CLOCK_SLEW_JUDGE,,,$(BUILD)/reports/$(1)_clock_slew,slow,func) --report | tee $(BUILD)/reports/$(1)_clock_slew.rpt
 endef
 
 floorplan: $(BUILD)/1_floorplan.odb
@@ -156,9 +159,14 @@ floorplan-check: $(BUILD)/3_place.odb
 COMPARE_DIR := build/handoff_compare
 PIN_COMPARE = python3 scripts/pin_compare.py --base build/bwm-base/final.def
 
-.PHONY: pin-compare pin-compare-bad
+.PHONY: pin-compare pin-compare-placed pin-compare-bad
 pin-compare:
 	$(PIN_COMPARE) --narrow build/bwm-narrow/final.def --output $(COMPARE_DIR)
+
+# The same on the placed layouts, for continuous integration
+pin-compare-placed:
+	python3 scripts/pin_compare.py --base build/bwm-base/3_place.def --narrow build/bwm-narrow/3_place.def \
+	    --output $(COMPARE_DIR)/placed
 
 # Move one north pin by a track in a copy of the narrow layout, and require the comparison to fail on it
 pin-compare-bad:
