@@ -24,9 +24,12 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $memory_pins] memory clock pins taken off the clock"
 
-# Build the trees from the clock pins on the west edge
+# Build the trees from the clock pins on the west edge. The leaves aim at 32.6 ps at the register clock pins,
+# the libraries' own pace, as before the constraints had a clock transition limit. Without -max_slew the
+# builder aims at that limit instead (57.8 ps from 75 ps), although it holds at every pin of the tree: such a
+# tree left 28 pins over the limit and 21 ps of skew after this stage.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -max_skew 20
+    -max_slew 32.6 -max_skew 20
 
 # Hang each memory clock pin on the register tree, by a buffer of its own at the pin, fed from the parent
 # net of the nearest leaf. A leaf that drove the 25 fF pins itself would be late and slow for its registers.

@@ -5,7 +5,27 @@ source $flow_dir/libraries.tcl
 source $flow_dir/scan.tcl
 source $flow_dir/groups.tcl
 read_db $::env(RESULTS_DIR)/2_pdn.odb
-read_sdc $::env(SDC_FILE)
+
+# Read the constraints less the clock transition limit. That limit is for the built tree: on the ideal clocks
+# of this stage it reaches only the clock gates' outputs, whose cells the tree builder sizes again, and its
+# repairs there sent the timing-driven placement to a layout that overflowed in global routing.
+set place_sdc $::env(RESULTS_DIR)/3_place.sdc
+set source [open $::env(SDC_FILE)]
+set copy [open $place_sdc w]
+set dropped 0
+foreach line [split [read $source] \n] {
+    if {[string match "set_max_transition -clock_path *" $line]} {
+        incr dropped
+        continue
+    }
+    puts $copy $line
+}
+close $source
+close $copy
+if {$dropped != 1} {
+    error "place: expected one clock transition limit in $::env(SDC_FILE), found $dropped"
+}
+read_sdc $place_sdc
 source $platform_dir/setRC.tcl
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
@@ -46,7 +66,7 @@ source $flow_dir/scan_stitch.tcl
 write_stage 3_1_global_place
 
 # Read the constraints again, because their scan exceptions name the stitched chains
-read_sdc $::env(SDC_FILE)
+read_sdc $place_sdc
 
 # Mend slew, load and fanout, and put buffers on the ports
 estimate_parasitics -placement
