@@ -82,10 +82,10 @@ ci-layout:
 
 # Whole sign-off: for each variant every stage to GDS and the views, the project's own checks on the final
 # layout, the sign-off command and two further draws of its DRC windows; then the pin comparison of the two
-# revisions. SIGNOFF_FLAGS passes options to the sign-off run, such as --record.
+# revisions. The sign-off run applies the release bars; SIGNOFF_FLAGS=--record writes the figures instead.
 .PHONY: signoff signoff-variant signoff-checks signoff-run
 SIGNOFF_JOBS ?= 7
-SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS ?= --release
 DRC_SEEDS := 2 3
 DRC_JOBS ?= 3
 signoff:
