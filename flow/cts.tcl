@@ -3,8 +3,16 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/libraries.tcl
 source $flow_dir/stage_report.tcl
+source $flow_dir/constraints.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
-read_sdc $::env(SDC_FILE)
+
+# Read the constraints less the clock transition limit. Given the limit, the tree builder aims its leaves
+# at 57.8 ps instead of the libraries' pace of 32.6 ps; with that aim, or with 32.6 ps given as the aim, the
+# trees came out different: 28 pins over the limit, or 31 ps more latency in the narrow outline and an
+# overflow in global routing. Built at its own pace, the tree stays under the limit at every pin, which the
+# stages after it read and the final layout is measured against.
+set cts_sdc $::env(RESULTS_DIR)/4_cts.sdc
+read_sdc_before_tree $::env(SDC_FILE) $cts_sdc
 source $platform_dir/setRC.tcl
 source $flow_dir/backend.tcl
 file mkdir $::env(REPORTS_DIR)
@@ -24,12 +32,9 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $memory_pins] memory clock pins taken off the clock"
 
-# Build the trees from the clock pins on the west edge. The leaves aim at 32.6 ps at the register clock pins,
-# the libraries' own pace, as before the constraints had a clock transition limit. Without -max_slew the
-# builder aims at that limit instead (57.8 ps from 75 ps), although it holds at every pin of the tree: such a
-# tree left 28 pins over the limit and 21 ps of skew after this stage.
+# Build the trees from the clock pins on the west edge
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -max_slew 32.6 -max_skew 20
+    -max_skew 20
 
 # Hang each memory clock pin on the register tree, by a buffer of its own at the pin, fed from the parent
 # net of the nearest leaf. A leaf that drove the 25 fF pins itself would be late and slow for its registers.
@@ -72,7 +77,7 @@ detailed_placement
 
 # Read the constraints again on the built tree, so that the port delays count from the mean arrival
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_sdc_before_tree $::env(SDC_FILE) $cts_sdc
 estimate_parasitics -placement
 
 # Repair setup with room for the wires to come, then hold at both corners

@@ -4,7 +4,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PLACE_DENSITY ?= 0.62
 PIN_TABLE := flow/pins.csv
 
-FLOW_COMMON := flow/libraries.tcl flow/scan.tcl flow/groups.tcl
+FLOW_COMMON := flow/libraries.tcl flow/scan.tcl flow/groups.tcl flow/constraints.tcl
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl $(PIN_TABLE)
 PDN_INPUTS := $(FLOW_COMMON) flow/pdn.tcl
 PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/place_report.tcl $(SDC_FUNC)

@@ -6,26 +6,12 @@ source $flow_dir/scan.tcl
 source $flow_dir/groups.tcl
 read_db $::env(RESULTS_DIR)/2_pdn.odb
 
-# Read the constraints less the clock transition limit. That limit is for the built tree: on the ideal clocks
-# of this stage it reaches only the clock gates' outputs, whose cells the tree builder sizes again, and its
-# repairs there sent the timing-driven placement to a layout that overflowed in global routing.
+# Read the constraints less the clock transition limit, which is for the built tree. With it, the
+# timing-driven placement repaired the clock gates' outputs differently and ended in a layout that
+# overflowed in global routing.
+source $flow_dir/constraints.tcl
 set place_sdc $::env(RESULTS_DIR)/3_place.sdc
-set source [open $::env(SDC_FILE)]
-set copy [open $place_sdc w]
-set dropped 0
-foreach line [split [read $source] \n] {
-    if {[string match "set_max_transition -clock_path *" $line]} {
-        incr dropped
-        continue
-    }
-    puts $copy $line
-}
-close $source
-close $copy
-if {$dropped != 1} {
-    error "place: expected one clock transition limit in $::env(SDC_FILE), found $dropped"
-}
-read_sdc $place_sdc
+read_sdc_before_tree $::env(SDC_FILE) $place_sdc
 source $platform_dir/setRC.tcl
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
