@@ -2,41 +2,43 @@
 """List the DRC windows that each sign-off run drew, with the run's drc verdict, and map them on the die.
 
 Each run of the sign-off command's drc check clips the GDS into windows (drc/windowN.gds in its output folder)
-and runs the kit's deck on each. This script reads where each clip lies, from the median centre of its
-shapes, and gives the window's column and row on the die's 10 um grid. It judges nothing itself: the verdict
+and runs the kit's deck on each. This script reads where each clip lies, from the centre of its
+short shapes, and gives the window's column and row on the die's grid. It judges nothing itself: the verdict
 printed is the drc check's own, from the run's report.json. It fails when a folder, its report or its clips
-cannot be read, or when two clips of one run fall on one window.
+cannot be read, or when two clips of one run fall on one window. The die is taken as a grid of windows of
+about 10 um (its width and height divided by the whole number of 10 um steps, rounded up).
 """
 
 import argparse
 import json
 import math
-import statistics
 import sys
 from pathlib import Path
 
 import klayout.db as db
 
 WINDOW_UM = 10.0
+SHORT_UM = 5.0
 
 
-def window_of(path):
-    """Give the (column, row) of the window that one clip holds."""
+def window_of(path, pitch_x, pitch_y):
+    """Give the (column, row) of the window that one clip holds: the centre of its short shapes, which leave
+    out the rails and straps that cross the whole die, on the die's grid of windows."""
     layout = db.Layout()
     layout.read(str(path))
     top = layout.top_cell()
-    xs, ys = [], []
+    box = db.DBox()
     for layer in layout.layer_indexes():
         for shape in top.shapes(layer).each():
-            centre = shape.bbox().center()
-            xs.append(centre.x * layout.dbu)
-            ys.append(centre.y * layout.dbu)
-    if not xs:
-        raise ValueError(f"{path}: no shapes")
-    return int(statistics.median(xs) // WINDOW_UM), int(statistics.median(ys) // WINDOW_UM)
+            shape_box = shape.dbbox()
+            if shape_box.width() < SHORT_UM and shape_box.height() < SHORT_UM:
+                box += shape_box.center()
+    if box.empty():
+        raise ValueError(f"{path}: no short shapes")
+    return round(box.center().x / pitch_x - 0.5), round(box.center().y / pitch_y - 0.5)
 
 
-def read_draw(folder):
+def read_draw(folder, pitch_x, pitch_y):
     """Give the drc verdict, its notes and the windows of one run folder."""
     report = json.loads((folder / "report.json").read_text())
     checks = report["checks"]
@@ -44,7 +46,7 @@ def read_draw(folder):
     clips = sorted((folder / "drc").glob("window*.gds"), key=lambda p: int(p.stem[len("window"):]))
     if not clips:
         raise ValueError(f"{folder}: no window clips")
-    windows = [window_of(clip) for clip in clips]
+    windows = [window_of(clip, pitch_x, pitch_y) for clip in clips]
     if len(set(windows)) != len(windows):
         raise ValueError(f"{folder}: two clips fall on one window")
     return drc["status"], drc.get("notes", []), drc.get("figures", {}), set(windows)
@@ -62,14 +64,16 @@ def main():
     die = layout.top_cell().dbbox()
     columns = math.ceil(die.width() / WINDOW_UM)
     rows = math.ceil(die.height() / WINDOW_UM)
+    pitch_x = die.width() / columns
+    pitch_y = die.height() / rows
     print(f"die {die.width():.2f} x {die.height():.2f} um: {columns} x {rows} = {columns * rows} windows of "
-          f"{WINDOW_UM:.0f} um")
+          f"{pitch_x:.2f} x {pitch_y:.2f} um")
 
     draws = {}
     try:
         for entry in args.draw:
             name, _, folder = entry.partition("=")
-            draws[name] = read_draw(Path(folder))
+            draws[name] = read_draw(Path(folder), pitch_x, pitch_y)
     except (OSError, ValueError, KeyError, StopIteration, json.JSONDecodeError) as error:
         print(f"drc windows: cannot read a draw: {error!r}")
         return 1
