@@ -103,7 +103,9 @@ signoff-variant:
 	exit $$status
 
 signoff-run:
-	signoff run signoff/bwm.toml -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bwm-$(VARIANT)
+	mkdir -p build/signoff
+	signoff run signoff/bwm.toml -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bwm-$(VARIANT) \
+	    | tee build/signoff/bwm-$(VARIANT).log
 
 # The sign-off run beside the DRC check on other windows of the die, one run for each seed; then the windows
 # that each drew
@@ -113,5 +115,6 @@ signoff-checks: signoff-run $(foreach seed,$(DRC_SEEDS),drc-draw-$(seed))
 	    | tee build/signoff/drc-draws-$(VARIANT).txt
 
 drc-draw-%:
+	mkdir -p build/signoff
 	signoff run signoff/bwm.toml -D variant=$(VARIANT) -j $(DRC_JOBS) --only drc --seed $* \
-	    --out build/signoff/bwm-$(VARIANT)-drc-seed$*
+	    --out build/signoff/bwm-$(VARIANT)-drc-seed$* | tee build/signoff/bwm-$(VARIANT)-drc-seed$*.log

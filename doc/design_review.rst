@@ -3,7 +3,8 @@ Loiblpass-BWM design review
 
 The block's plan was reviewed against the specification's requirements by
 working concrete cases through it, and the table keeps each finding that
-held (R rows from the first reading, S rows from a second).
+held (R rows from the first reading, S rows from a second, T rows from the
+review of the signed-off layouts before release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +146,19 @@ held (R rows from the first reading, S rows from a second).
      - ``registers`` case (word 1 of record A after word 0 of record B
        answers SLVERR) and ``reset_axi`` run (word 1 after an AXI reset
        answers SLVERR); both pass on the RTL and on both netlists
+   * - T1
+     - Neither mode's constraints limit the transition on clock paths, and
+       the flow read only register clock pins at the typical corner, against
+       a bound that the specification did not derive. A slow inner tree pin
+       could pass unseen.
+     - major
+     - The specification derives a clock transition limit of 75 ps at every
+       pin of the clock trees and every corner (section Clock transition
+       limit). Both modes set it with ``set_max_transition -clock_path``.
+       The tree is built at the builder's own pace (32.6 ps at the register
+       clock pins), from the constraints less the limit, and every stage
+       after it reads the limit.
+     - ``make check-clock-slew`` on each final layout, at three corners in
+       both modes, run by ``make signoff`` (figures in
+       runs/12_release.rst); the check fails on a layout with a shrunk root
+       buffer (checks/README.rst)

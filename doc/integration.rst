@@ -120,42 +120,112 @@ IR drop within 3% (21 mV at 0.7 V at the typical corner), counted from its
 supply pins. The drop of the top-level grid up to those pins adds to it,
 so you must budget the two together. The block's macros alone draw about
 73 mW, as derived in the specification, section Power grid. On the
-signed-off base revision the block used 0.98 % (6.9 mV) of its 3 % at
-98.5 mW, fed evenly over its M9 straps, which leaves about 2 % for the grid
+base revision of release 1.0 the block used 0.98 % (6.9 mV) of its 3 % at
+98.0 mW, and the narrow revision 0.97 % (6.8 mV) at 99.3 mW, fed evenly over
+the M9 straps (runs/12_release.rst), which leaves about 2 % for the grid
 above it. If your grid feeds the straps at a few points only, the block's
 own share grows, and you should run the drop again with your feed points.
 
 Hand-off views
 --------------
 
-For each revision ``make handoff`` builds these views into
-``build/bwm-base/handoff/`` or ``build/bwm-narrow/handoff/``, and
-``make gds`` writes ``final.gds`` beside them. The Liberty models are
-written one corner per session, from an SDC without the driving cells, and
-leave out the block's exceptions that use ``-through`` or ``-to``, so they
-are slightly pessimistic. The kit has one set of extraction rules, so the
-three SPEF files are one extraction.
+Each revision is the variant ``base`` or ``narrow`` of one build, chosen
+with ``VARIANT`` (default ``base``). ``make signoff`` builds every view of
+both revisions from an empty build folder and signs both off; the targets
+below build one view of one revision. ``<v>`` stands for ``base`` or
+``narrow``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 26 52
 
    * - View
-     - Contents
+     - Target
+     - Where it lands
    * - GDS
-     - the layout, with the standard cells and macros merged in
+     - ``make gds VARIANT=<v>``
+     - ``build/bwm-<v>/final.gds``, the routed layout with the kit's
+       standard cells merged in. The memories are the kit's abstract
+       placeholders and carry no layout of their own.
+   * - layout picture
+     - ``make gds VARIANT=<v>``
+     - ``build/bwm-<v>/reports/final.png``
    * - netlist
-     - the routed Verilog netlist, with scan chains
-   * - constraints
-     - one SDC per mode, ``func`` and ``shift``
+     - ``make handoff VARIANT=<v>``
+     - ``build/bwm-<v>/handoff/final.v``, the routed Verilog netlist with
+       the scan chains, without fill, tap and decap cells
+   * - SDC, functional mode
+     - ``make handoff VARIANT=<v>``
+     - ``build/bwm-<v>/handoff/bwm_func.sdc`` as written, which sources
+       the sign-off command's helper for the port budgets, and
+       ``bwm_func_as_read.sdc``, the same constraints written out by the
+       router after reading them on the routed block, with every object
+       resolved
+   * - SDC, shift mode
+     - ``make handoff VARIANT=<v>``
+     - ``build/bwm-<v>/handoff/bwm_shift.sdc``
    * - LEF abstract
-     - outline, pins and obstructions
+     - ``make handoff VARIANT=<v>``
+     - ``build/bwm-<v>/handoff/bwm.lef``: outline, pins and obstructions
    * - Liberty timing model
-     - one per corner, slow, typical and fast
+     - ``make handoff VARIANT=<v>``
+     - ``build/bwm-<v>/handoff/bwm_slow.lib``, ``bwm_typical.lib`` and
+       ``bwm_fast.lib``, one for each corner
    * - SPEF
-     - parasitics of the routed block
+     - ``make handoff VARIANT=<v>``
+     - ``build/bwm-<v>/handoff/bwm_slow.spef``, ``bwm_typical.spef`` and
+       ``bwm_fast.spef``. The kit has one set of extraction rules, so the
+       three files hold one extraction.
    * - pin comparison
-     - each pin's layer and position in the base and the narrow revision
+     - ``make pin-compare``, after both revisions
+     - ``build/handoff_compare/summary.txt`` and ``pins.csv``: each pin's
+       layer and position in both revisions, and the verdict of each rule
+
+Liberty models
+~~~~~~~~~~~~~~
+
+The three corners are the kit's: slow (SS), typical (TT) and fast (FF). Each
+model is written in a router session that loads its corner alone, so that
+no corner's delays reach another corner's model, from the functional
+constraints without their ``set_driving_cell`` lines, which would count the
+slow library's buffer into every arc. The models time the functional mode
+only. They leave out the block's exceptions that use ``-through`` or
+``-to``: the one-period bounds from ``clk_sys`` into the timestamp
+synchronizer and from the lockup latches into their scan inputs. Each raw
+reset port appears with a setup check against the clock of its
+synchronizer and no hold check (read in the base revision's slow model of
+runs/11). Arcs to and from the memories rest on the memories' typical-only
+views and are estimates.
+
+Clock pin arrival
+~~~~~~~~~~~~~~~~~
+
+The block allows 20 ps of arrival difference between ``clk_core_i`` and
+``clk_axi_i``, in either order and at every corner (section Clocks). Its
+constraints add the 20 ps to the uncertainty between the two clocks, so the
+top level must keep the two pins within it and check that in its own
+timing. The clock tree inside the block is held to a transition of 75 ps at
+every pin (doc/specification.rst, section Clock transition limit), with
+the ports driven as by a ``BUFx4_ASAP7_75t_L``.
+
+IR drop
+~~~~~~~
+
+The block's 3 % is counted from its own supply pins, fed evenly over its M9
+straps. Of it, release 1.0 uses 0.98 % in the base revision and 0.97 % in the
+narrow one; the rest of the chip's budget belongs to the grid above the
+block (section Power).
+
+Pin comparison
+~~~~~~~~~~~~~~
+
+``make pin-compare`` reads both final DEF files and checks that no pin is
+in one revision only, that every north, south and west pin is at the same
+place and layer, that each east pin moved with the edge by the difference of
+the die widths, that the east pins keep their order, and that the supply
+pins match. The narrow revision can therefore share the base's top-level
+wiring on three sides. ``make pin-compare-placed`` runs the same comparison
+on the placed layouts, as continuous integration does.
 
 Estimates
 ---------

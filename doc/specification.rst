@@ -559,8 +559,61 @@ the built tree has no separate branch for the capture row.
 The SRAM clock pins are taken off before the tree is built and hang on the
 register tree afterwards, each through a buffer of its own at the pin, fed
 from the nearest leaf's parent net. ``clk_axi`` and ``clk_sys`` have small
-trees of their own in the hub. The slew at each clock pin must stay under
-60 ps at the typical corner.
+trees of their own in the hub. The tree builder aims the leaves at 32.6 ps at
+the register clock pins, the libraries' own pace, and the whole tree is held
+to the clock transition limit below.
+
+Placement and the tree builder read the constraints less that limit. Given
+the limit, the builder takes it as its aim at the register clock pins (57.8
+ps), and it built another tree even when the aim of 32.6 ps was given
+besides: in the narrow outline that tree came 31 ps later and overflowed in
+global routing. Routing, the routed repair, the checks and sign-off read the
+whole constraints.
+
+Clock transition limit
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both modes limit the transition on every pin of the clock trees to 75 ps at
+every corner: the clock ports, the pins of each tree buffer and clock gate,
+and the clock pins of the flip-flops, the lockup latches and the memories
+(``set_max_transition -clock_path 75.0 [all_clocks]``). The slow corner,
+where the cells are slowest, is the one that binds, and the tree is built to
+meet the limit there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Derivation
+   * - bound on register clock pins at the typical corner
+     - 60 ps, the sign-off command's bound for ASAP7 ("signoff help
+       timing", clocks)
+   * - slow-to-typical ratio of the slew of each register clock pin
+     - 1.24 to 1.55, median 1.40, on the routed base tree of runs/11 (both
+       corners read by ``make check-clock-slew``)
+   * - limit at every corner
+     - 60 ps x 1.25 = 75 ps. A register clock pin at 75 ps at the slow
+       corner is then at the typical bound or under it (75 / 1.24 = 60.5 ps
+       at the smallest ratio, 54 ps at the median).
+   * - cost at the registers
+     - the scan flip-flop's clock-to-output at the slow corner (SDFHx1,
+       0.72 fF) grows from 61.9 to 67.9 ps as its clock transition goes from
+       40 to 80 ps (the kit's slow Liberty table), so a pin at the limit
+       costs at most about 6 ps against the tree as built
+   * - Liberty limits
+     - 320 ps on the standard cells and 227 ps on the memories' clock pins,
+       both far above 75 ps
+
+The limit covers the pins inside the tree as well, where a buffer's input
+at the end of a long wire turns more slowly than any register pin. On the
+routed base tree of runs/11 the slowest pin at the slow corner was such an
+input, 57.9 ps, with 40.6 ps at the slowest register pin.
+
+``make check-clock-slew`` measures the limit on the final layout: at each
+corner (slow, typical, fast) and in each mode it reads the slew at every pin
+of the clock trees and fails where one is over (checks/README.rst).
+``make signoff`` runs it on both revisions.
 
 .. list-table:: Core clock tree of the signed-off revisions
    :header-rows: 1
@@ -574,7 +627,7 @@ trees of their own in the hub. The slew at each clock pin must stay under
    * - skew
      - 13.6 ps
      - 17.1 ps
-   * - port registers from the mean arrival
+   * - port registers from the mean
      - 6.1 ps
      - 8.5 ps
    * - clock pin slew at the typical corner
@@ -681,6 +734,40 @@ size because the record memories hold 16 records for each of 16 monitors in
 their 256 words. More monitors would need deeper record memories, and the
 design would be reviewed again before the RTL changed.
 
+The plan asked for about 50,000 placed cells. The release run of both
+revisions (runs/12_release.rst) counts these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage
+     - Plan
+     - Base
+     - Narrow
+   * - synthesized netlist, scan flip-flops not yet swapped
+     - 12,800 flip-flops and 45,000 other cells (section Floorplan)
+     - 57,933
+     - 57,933
+   * - placed, with taps, port buffers and placement repair
+     - about 50,000
+     - 62,603
+     - 62,521
+   * - final layout, with the clock trees and the hold and routed repairs
+     -
+     - 68,629
+     - 67,877
+
+The plan's figure is corrected rather than the monitor count changed. Eight
+banks of two monitors each and the two record memories make the ten
+memories that the plan asks for, and the plan's own estimate for 16
+monitors (12,800 flip-flops and 45,000 other cells) already sums to 57,800
+cells before placement. 14 monitors would come nearer 50,000 (about 55,000
+placed, scaled from the tile count), but with seven banks the block would
+have nine memories, and 32 of the 256 words of each record memory would go
+unused. No logic was added or removed for
+size (runs/01_trial_synthesis.rst).
+
 Verification
 ------------
 
@@ -762,7 +849,8 @@ the power grid and the IR drop. Scripts of the project cover the rest:
 * the floorplan check (checks/floorplan_check.py) for utilization,
   keep-outs, pin sides, the eastern-tenth rule, macro orientation and
   routing layers,
-* the slew at each clock pin of the routed layout.
+* the slew at every pin of the clock trees of the final layout, at each
+  corner and in each mode, against the clock transition limit.
 
 Results are recorded in runs/ and in the README's table of targets.
 

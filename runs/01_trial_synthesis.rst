@@ -36,8 +36,8 @@ accepts 12 to 20 monitors. Sixteen monitors give eight banks and with the two
 record memories the ten memories. The record memories also hold exactly 16
 monitors' records. At 16 monitors the placed count is 62,645 (run 02). A
 count of 14 would come nearer 50,000 (about 55,000 placed, scaled from the
-tile count) but would leave nine memories and a fifth of each record memory
-unused. ``g_MONITORS`` therefore stays at 16, and the placed count stands
+tile count) but would leave nine memories and an eighth (32 of 256 words) of
+each record memory unused. ``g_MONITORS`` therefore stays at 16, and the placed count stands
 25 % above the planned 50,000. No logic was added or removed for size.
 
 What was not run: placement of a 14-monitor or 12-monitor netlist.
