@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is one commit at which a single ``make signoff`` from a clean
-checkout signs off both revisions. This record gives what changed for it
+Release 1.0 is commit 3c7b4c5, at which a single ``make signoff`` from a
+clean checkout signed off both revisions. This record gives what changed for it
 against runs/11, the trials behind the clock tree stage, the run that
 recorded the figures, and the release run itself.
 
@@ -97,6 +97,99 @@ revisions. The window list of the narrow revision failed in it, on the
 first version of scripts/drc_windows.py, which placed two clips of one draw
 on one window; commit ed3084a mended the script, which then listed all
 three draws of both revisions.
+
+Release run
+-----------
+
+``make signoff`` ran once at commit 3c7b4c5 in a clean checkout with an
+empty build folder, with the Makefile's thread counts (8 for the layout
+stages, 7 cores for the sign-off run, 3 for each further DRC draw beside
+it). It applied the release bars and compared the figures with
+runs/signoff.csv. It ended with exit status 0 after 51 minutes::
+
+   SIGNOFF PASS bwm-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bwm-narrow: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   pin comparison PASS: 764 pins, 0 of 5 rules broken
+
+Its figures are those of the record run, and of runs/11, to the last digit;
+the ``record`` check passed 17 of 17 items in each revision. Excerpts of both
+runs are in ``runs/signoff/``: the check lines and verdict, the worst setup
+path at the slow corner, the worst hold paths at the fast corner in both
+modes, the drop of each rail, the power, the clock tree slew tables, the DRC
+draws and the pin comparison (written by scripts/signoff_excerpts.py,
+checks/clock_tree_slew.py, scripts/drc_windows.py and
+scripts/pin_compare.py from the run's folders).
+
+.. list-table:: Own checks on the final layouts, release run
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Check
+     - Base
+     - Narrow
+   * - scan chains and shift
+     - PASS, 16 chains of 758 to 775 flip-flops, 2 lockup latches, every
+       chain shifts
+     - PASS, 16 chains of 754 to 779 flip-flops, every chain shifts
+   * - four-state reset
+     - PASS, no unknown control output in 819 core cycles
+     - PASS, the same
+   * - SLVT share
+     - PASS, 1.7 % of 68,629 cells
+     - PASS, 1.1 % of 67,877 cells
+   * - clock tree slew, 3 corners, 2 modes
+     - PASS, 13,986 pins, worst 57.9 ps (slow)
+     - PASS, 14,668 pins, worst 56.1 ps (slow)
+   * - floorplan check
+     - PASS, 50.91 % of the core
+     - PASS, 54.90 % of the core
+   * - pin comparison
+     - PASS: 729 north, south and west pins in place, 33 east pins moved
+       by -16.308 um in their order
+     -
+
+DRC draws
+~~~~~~~~~
+
+Beside each revision's sign-off run, the drc check ran on the same GDS with
+seeds 2 and 3. Every draw passed with no violation; each ran the kit's deck
+on a fifth of the die's windows and, as the sign-off command does for ASAP7,
+set aside the markers of rules that stock blocks break too (55,000 to
+60,000 in 13 or 14 such rules per draw).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Base (276 windows of 9.93 x 9.52 um)
+     - Narrow (264 windows of 9.64 x 9.52 um)
+   * - sign-off run
+     - pass, 56 windows
+     - pass, 53 windows
+   * - seed 2
+     - pass, 56 windows
+     - pass, 53 windows
+   * - seed 3
+     - pass, 56 windows
+     - pass, 53 windows
+   * - together
+     - 126 windows
+     - 120 windows
+
+The windows of each draw, by column and row, and a map of the die are in
+``runs/signoff/bwm-base_drc_draws.txt`` and
+``runs/signoff/bwm-narrow_drc_draws.txt``. No draw took the two easternmost
+columns of the base die (east of x = 208.5 um) or the easternmost column of
+the narrow die (east of x = 202.5 um). Those columns hold the two record
+memories, which have no layout of their own, and the east pins. DRC there
+was not judged.
+
+Layout pictures
+~~~~~~~~~~~~~~~
+
+``runs/final.png`` and ``runs/narrow_final.png`` are the release run's
+pictures (``build/bwm-<v>/reports/final.png``), reduced with
+``convert -resize 700x -colors 64``.
 
 Before and after, against runs/11
 ---------------------------------

@@ -13,3 +13,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 10_base_place_reserve,bbd32df,sign-off,28.2,0.0,5.7,0,0,13810.6,"base again with the placement reserve; flow +24.0 ps routed; the same ten checks of the quick sign-off passed; typical clock slew 31.0 ps; full sign-off of run 08 is for the earlier layout"
 11_signoff_narrow,bbd32df,sign-off,45.7,0.0,3.4,0,0,13818.8,"SIGNOFF PASS, 28 checks; IR drop 0.97 %; power 99.3 mW; own checks pass; narrow outline 207.792 x 112.050 um core"
 11_signoff_base,25ef82e,sign-off,28.2,0.0,5.7,0,0,13810.6,"SIGNOFF PASS, 28 checks; IR drop 0.98 %; power 98.0 mW; own checks pass; pin comparison with the narrow revision passes"
+12_release_base,3c7b4c5,sign-off,28.2,0.0,5.7,0,0,13810.6,"release 1.0: SIGNOFF PASS with the release bars, 29 checks incl. record; own checks and clock tree slew pass (57.9 ps worst of 75); DRC draws of seeds 2 and 3 pass, 126 of 276 windows"
+12_release_narrow,3c7b4c5,sign-off,45.7,0.0,3.4,0,0,13818.8,"release 1.0: SIGNOFF PASS with the release bars, 29 checks incl. record; own checks and clock tree slew pass (56.1 ps worst of 75); DRC draws pass, 120 of 264 windows; pin comparison passes"
