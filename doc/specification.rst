@@ -577,8 +577,8 @@ Both modes limit the transition on every pin of the clock trees to 75 ps at
 every corner: the clock ports, the pins of each tree buffer and clock gate,
 and the clock pins of the flip-flops, the lockup latches and the memories
 (``set_max_transition -clock_path 75.0 [all_clocks]``). The slow corner,
-where the cells are slowest, is the one that binds, and the tree is built to
-meet the limit there.
+where the cells are slowest, is the one that binds. The tree as built meets
+the limit there with 17 ps or more to spare in both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -605,10 +605,11 @@ meet the limit there.
      - 320 ps on the standard cells and 227 ps on the memories' clock pins,
        both far above 75 ps
 
-The limit covers the pins inside the tree as well, where a buffer's input
-at the end of a long wire turns more slowly than any register pin. On the
-routed base tree of runs/11 the slowest pin at the slow corner was such an
-input, 57.9 ps, with 40.6 ps at the slowest register pin.
+The limit covers the pins inside the tree as well, which can turn more
+slowly than any register pin. On the routed base tree of runs/11, which is
+also the tree of release 1.0, the slowest pin at the slow corner is the input
+of the first buffer behind a capture-row tap's clock gate (an ``ICGx1``
+driving a ``BUFx16f``), 57.9 ps, with 40.6 ps at the slowest register pin.
 
 ``make check-clock-slew`` measures the limit on the final layout: at each
 corner (slow, typical, fast) and in each mode it reads the slew at every pin
@@ -633,6 +634,12 @@ of the clock trees and fails where one is over (checks/README.rst).
    * - clock pin slew at the typical corner
      - 31.0 ps
      - 24.1 ps
+   * - slowest clock tree pin at the slow corner, against 75 ps
+     - 57.9 ps
+     - 56.1 ps
+
+The figures are those of release 1.0 (runs/12_release.rst), which has the
+layouts of runs/11.
 
 Power grid
 ----------

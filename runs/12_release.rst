@@ -32,7 +32,8 @@ Changes for the release
        and floorplan check, and compares the pins of the two placed
        layouts. It passed in 20 minutes at commit d5a94a4, from a clean
        checkout with an empty HOME, run at the lowest priority beside the
-       record run.
+       record run, and in 12 minutes at commit 0117ac1 with nothing beside
+       it.
    * - DRC draws
      - ``make signoff`` runs the sign-off command's drc check on two more
        seeds beside each revision's sign-off run, and
