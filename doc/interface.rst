@@ -203,6 +203,37 @@ monitor's first drain after the tick, which is up to 16 cycles late.
 edge u+2 on. The limits reset to all ones, so every bit is 0 after a core
 reset.
 
+Over-limit interrupt
+--------------------
+
+Release 1.1 adds an interrupt for the over-limit bits, so that software
+need not poll ``OVER_LIMIT``. Release 1.0 has neither register below, and
+reads 0 at their addresses.
+
+Each register transfer is carried out at one core edge, its core edge,
+which lies after the transfer's AXI4-Lite handshake and before its
+response. A write changes a register at its core edge. A read returns the
+value that the register holds just before its core edge.
+
+Bit m of ``OVER_LIMIT_STATUS`` is set at every core edge before which
+``over_limit_o[m]`` is 1. If ``over_limit_o[m]`` becomes 1 at edge k, the
+bit is 1 at edge k+1, and it stays 1 until software clears it, even after
+``over_limit_o[m]`` has returned to 0. A write of 1 to bit m clears it at the
+write's core edge, unless ``over_limit_o[m]`` is still 1 before that edge, in
+which case the bit stays set. Writing 0 leaves a bit as it is. Byte strobes
+select the bits that a write clears, as for every register.
+
+The interrupt level is the OR of every bit of ``IRQ_STATUS`` AND
+``IRQ_ENABLE`` and of ``OVER_LIMIT_STATUS`` AND ``OVER_LIMIT_IRQ_ENABLE``,
+taken from the values at a core edge e. ``irq_o`` takes the level at the
+first ``clk_axi`` edge after edge e, which is core edge e+1 or e+2. Both
+sources therefore have the same latency. For a bit set at edge k+1 with
+its enable already 1, ``irq_o`` is 1 from core edge k+2 or k+3 on. After the
+last enabled 1 is cleared or disabled at core edge c, ``irq_o`` is 0 from
+core edge c+1 or c+2 on.
+
+A core reset clears both registers. An AXI or system reset keeps them.
+
 Closed windows and rate records
 -------------------------------
 
@@ -244,8 +275,9 @@ changes (see Timestamp).
    * - 0x0000
      - ``BLOCK_ID``
      - RO
-     - 0x4257_0110
-     - constant; bits 7..0 hold ``g_MONITORS``
+     - 0x4257_1110
+     - constant: 31..16 0x4257, 15..12 ``MINOR`` (1; 0 in release 1.0),
+       11..8 ``MAJOR`` (1), 7..0 ``g_MONITORS``
    * - 0x0004
      - ``BUCKET_LENGTH``
      - RW
@@ -287,6 +319,16 @@ changes (see Timestamp).
      - RO
      - 0
      - 4..0 the current bucket index
+   * - 0x0024
+     - ``OVER_LIMIT_STATUS``
+     - RW1C
+     - 0
+     - 15..0 ``over_limit_o[m]`` was 1; writing 1 clears (release 1.1)
+   * - 0x0028
+     - ``OVER_LIMIT_IRQ_ENABLE``
+     - RW
+     - 0
+     - 15..0 one bit per monitor (release 1.1)
 
 Monitor m has eight registers at 0x0100 + 0x20 x m.
 
@@ -408,6 +450,15 @@ Where requests meet
        the same word at the same edge, which is the only update in flight.
    * - ``IRQ_STATUS`` clear and a new record of the same monitor in one cycle
      - The bit stays set.
+   * - ``OVER_LIMIT_STATUS`` clear while ``over_limit_o[m]`` is 1
+     - The bit stays set. It is set again at the clear's core edge, because
+       a set and a clear at one edge leave the bit set.
+   * - ``OVER_LIMIT_STATUS`` read while bit m is being set
+     - The read returns the bit as held just before its core edge. A set at
+       that edge or later shows at the next read.
+   * - Record interrupt and over-limit interrupt at once
+     - ``irq_o`` stays 1 while either enabled source holds a 1. Clearing one
+       source leaves it 1 until the other is cleared or disabled.
    * - ``TIME_LOW`` read while the timestamp changes
      - ``TIME_HIGH`` holds the upper half of the same value that
        ``TIME_LOW`` returned.
@@ -424,8 +475,9 @@ Responses are OKAY (0) or SLVERR (2). ``s_axi_bvalid_o`` and
 ``s_axi_rvalid_o`` stay high until their ready input is seen. A response
 takes at most 16 ``clk_axi`` cycles when the record memory is free.
 
-``irq_o`` is registered in ``clk_axi`` and is 1 while any bit of
-``IRQ_STATUS`` AND ``IRQ_ENABLE`` is 1.
+``irq_o`` is registered in ``clk_axi``. It is 1 while any bit of
+``IRQ_STATUS`` AND ``IRQ_ENABLE`` or of ``OVER_LIMIT_STATUS`` AND
+``OVER_LIMIT_IRQ_ENABLE`` is 1 (see Over-limit interrupt).
 
 Timestamp
 ---------
@@ -456,8 +508,8 @@ reset. Every clock gate is enabled while its domain's reset is asserted.
      - 16 ``clk_core`` cycles
      - every core register: filters, limits, bucket length, pre-counters,
        bank valid vectors, window sums, over-limit bits, record pointers and
-       counts, interrupt status and enables, the timestamp and the core side
-       of the AXI crossing
+       counts, interrupt status and enables (both sources), the timestamp
+       and the core side of the AXI crossing
    * - ``reset_axi_n_i``
      - 8 ``clk_axi`` cycles
      - the AXI4-Lite slave, ``irq_o``, the record latch's valid bit and the

@@ -775,6 +775,177 @@ have nine memories, and 32 of the 256 words of each record memory would go
 unused. No logic was added or removed for
 size (runs/01_trial_synthesis.rst).
 
+Over-limit interrupt (release 1.1)
+----------------------------------
+
+Release 1.1 adds ``OVER_LIMIT_STATUS``, ``OVER_LIMIT_IRQ_ENABLE`` and a
+second interrupt source (doc/interface.rst, section Over-limit interrupt).
+The change is made as an ECO on the routed database of each 1.0 revision.
+The 1.0 RTL and scripts stay as they are, so make still rebuilds both 1.0
+layouts, and the RTL, model, testbench and case changes are patches in
+eco/ that make applies to a copy of the project.
+
+Logic
+~~~~~
+
+In ``bwm_regs`` the change adds these registers and gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Function
+   * - ``over_limit_status_q[15:0]``
+     - next value ``(q & ~clear) | over_limit_i``, 0 on a core reset;
+       ``clear`` is the written data under the byte strobes on a write of
+       word 9 (0x0024)
+   * - ``over_limit_enable_q[15:0]``
+     - written under the byte strobes on a write of word 10 (0x0028), 0 on a
+       core reset
+   * - read data
+     - words 9 and 10 join the local read multiplexer
+   * - ``irq_level_o``
+     - ``|(irq_status_q & irq_enable_q) | |(over_limit_status_q &
+       over_limit_enable_q)``, so the level reaches the ``clk_axi`` register
+       ``irq_o`` by the same path as the record interrupt
+   * - ``BLOCK_ID``
+     - field ``MINOR`` (bits 15..12) changes from 0 to 1
+
+The new ``MINOR`` field is placed so that release 1.1 only adds ones to
+``BLOCK_ID``. In the netlist the change is then one more term of the read
+data of bit 12, and no existing term of the read multiplexer is removed.
+
+Both registers are clocked through clock gates, as the other registers of
+``bwm_regs``. The enable register's gate is enabled by a write of word 10 or
+a core reset. The status register's gate is enabled by any over-limit bit, a
+write of word 9 or a core reset, so the register is clocked only while a
+bit can change. Each gate's test enable is ``scan_en_i``.
+
+Placement from the data flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new cell goes to the free sites nearest the pins that it joins, which
+the ECO script takes from the netlist. In both revisions the register block
+lies in the east of the core, with the interrupt registers at about
+(186-194, 44-52) um in the base revision, the read data registers at about
+(192-197, 67-72) um and the AXI request registers at about (180-187,
+60-104) um. The over-limit bits are registered on the south edge, and the
+1.0 netlist already carries each of them north to the register block for
+``OVER_LIMIT``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Cells
+     - Placed beside
+   * - status and enable registers, their next-state gates and clock gates
+     - ``irq_status_q`` and ``irq_enable_q``, which feed the same
+       multiplexer and interrupt level
+   * - address decode and clear and write terms
+     - between the AXI request registers and the new registers
+   * - read terms and the OR into each read data register
+     - the ``response_rdata_o`` registers
+   * - interrupt OR
+     - ``u_axi.irq_o``
+
+Each over-limit bit is taken from the copy of its net that already reaches
+the register block, never at its flip-flop. The flip-flop to pin path of
+``over_limit_o`` then sees no added load, which keeps its 1.0 slack
+(+117 ps at the slow corner in the base revision).
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+Each new clock gate takes its clock from the tree net that clocks
+``u_gate_irq_enable``, and drives its 16 flip-flops through one clock
+buffer, as the 1.0 tree does below each gate. The gates' test enables and
+the flip-flops' scan enables join the scan enable net that their chain
+neighbours use.
+
+The 32 new flip-flops are scan flip-flops. Each one is inserted into a
+chain between two ``clk_core`` flip-flops near it, so no chain gains a
+change of clock or a lockup latch. The 1.0 chains hold 758 to 775
+flip-flops, a spread of 2.2%. The script inserts each new flip-flop into the
+shortest chain that passes within reach, which keeps the spread within 5%
+(at most about 795 flip-flops in a chain while the shortest has 758).
+
+Size, timing and bounds
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Cells
+     - Estimate
+     - Derivation
+   * - flip-flops and clock gates, with two clock buffers
+     - 36
+     - 32 + 2 + 2
+   * - address decode, clear and write terms
+     - 15
+     - words 0, 9 and 10 of ``is_block``, two byte lanes
+   * - next state of both registers
+     - 64
+     - about two gates a bit
+   * - read terms and ORs
+     - 33
+     - two a bit, and bit 12 of ``BLOCK_ID``
+   * - interrupt level
+     - 24
+     - 16 ANDs, an OR tree and the OR into ``irq_o``
+   * - status gate enable
+     - 6
+     - an OR tree of the 16 bits
+   * - inverters for the register outputs' polarity
+     - up to 60
+     - scan flip-flops drive only QN
+   * - hold and slew repair
+     - up to 160
+     - a few delay buffers on each short path into a gated register
+
+This gives about 180 cells of logic and at most 400 cells in all (0.6% of
+68,629). The ECO's own sign-off goals bound the cells added at 600 and the
+cells removed and moved at 0, with filler cells excepted.
+
+A net is rerouted when it gains or loses a pin. These are about 250 new
+nets, the 34 request register outputs, the 16 over-limit bits, the two
+resets, two clock nets, the scan enable, the 17 read data and interrupt
+inputs that move behind an OR, and the 32 chain links that a new flip-flop
+splits. That is about 360 nets. The router may also reroute neighbours of
+new cells to free their pins, so the bound on nets rerouted is 1,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - New path
+     - Budget
+   * - request registers to the new registers and read data
+     - 943.4 - 28 = 915 ps less clock-to-output and setup; the 1.0 read
+       data paths have +139 ps, and one OR adds about 25 ps
+   * - over-limit bit to status register
+     - 915 ps, over up to 200 um of wire from the south edge
+   * - over-limit bit to the status gate's enable
+     - 915 ps less the gate's clock lead of about 40 ps over its registers
+   * - new registers to ``irq_o``
+     - 895 ps between ``clk_core`` and ``clk_axi`` (section Budgets); the
+       1.0 path has +530 ps
+   * - hold into the gated registers
+     - 8 ps of uncertainty plus the gate's clock delay, mended by delay
+       buffers where the router's repair finds a miss
+
+What can't be kept
+~~~~~~~~~~~~~~~~~~
+
+The ECO keeps the ports, pin shapes, pin order, outline and the placement
+of every 1.0 cell. It can't keep the netlist or its logic, because the
+function changes, and it can't keep the base layers or the wires, because
+new cells are placed and new and touched nets are routed. Filler cells
+are removed where new cells go and placed again after them.
+
 Verification
 ------------
 
