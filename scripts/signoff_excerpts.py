@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Write short excerpts of one sign-off run into runs/signoff/, for reviewers who see only what landed.
-
-Reads the run's output folder and the log that make signoff keeps beside it, and writes the verdict lines,
-the worst setup path at the slow corner, the worst hold paths at the fast corner in both modes, the drop of
-each rail and the power figures. Each file starts with a line that names the run, its commit and this
-script. Fails when a report, a section or a figure is missing.
-"""
+"""Sign-off excerpts for reviewers"""
 
 import argparse
 import json
@@ -17,16 +11,44 @@ class Missing(Exception):
     pass
 
 
-def first_path(report):
-    """Give the first timing path of a report, from its Startpoint to its slack line."""
+def paths(report):
+    """Give every timing path of a report as (slack, group, lines), from its Startpoint to its slack line."""
     lines = report.read_text().splitlines()
-    start = next((n for n, line in enumerate(lines) if line.startswith("Startpoint:")), None)
-    if start is None:
+    found = []
+    start = None
+    for number, line in enumerate(lines):
+        if line.startswith("Startpoint:"):
+            start = number
+        elif "slack (" in line and start is not None:
+            body = lines[start:number + 1]
+            group = next((item.split(":", 1)[1].strip() for item in body if item.startswith("Path Group:")), None)
+            if group is None:
+                raise Missing(f"{report}: path at line {start + 1} without a group")
+            try:
+                slack = float(line.split()[0])
+            except (IndexError, ValueError):
+                raise Missing(f"{report}: unreadable slack at line {number + 1}") from None
+            found.append((slack, group, body))
+            start = None
+    if start is not None:
+        raise Missing(f"{report}: path without slack at line {start + 1}")
+    if not found:
         raise Missing(f"{report}: no path")
-    end = next((n for n in range(start, len(lines)) if "slack (" in lines[n]), None)
-    if end is None:
-        raise Missing(f"{report}: path without slack")
-    return lines[start:end + 1]
+    return found
+
+
+def worst(found, source):
+    """Give the path with the smallest slack; the first one listed wins a tie."""
+    if not found:
+        raise Missing(f"{source}: no path")
+    return min(found, key=lambda path: path[0])
+
+
+def endpoint_name(lines, label):
+    """Give the pin or port name that a Startpoint or Endpoint line names."""
+    line = next((item for item in lines if item.startswith(label + ":")), "")
+    words = line.split()
+    return words[1] if len(words) > 1 else ""
 
 
 def ir_block(log):
@@ -41,54 +63,91 @@ def ir_block(log):
     return lines[start:end + 1]
 
 
+def logged_here(line, run):
+    """Tell whether a log's opening line names this run folder, which it gives from the project's root."""
+    if not line.startswith("signoff ") or "logs in " not in line:
+        return False
+    logged = Path(line.rstrip().rsplit("logs in ", 1)[1])
+    return run.parts[-len(logged.parts):] == logged.parts
+
+
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(
+        description="Write short excerpts of one sign-off run into runs/signoff/, for reviewers who see only "
+                    "what landed.")
     parser.add_argument("--run", required=True, help="the run's output folder")
     parser.add_argument("--log", required=True, help="the run's printed log")
     parser.add_argument("--commit", required=True, help="the commit that the run was made from")
+    parser.add_argument("--port-paths", required=True,
+                        help="the tap and over-limit port paths of the run's layout, from scripts/port_paths.tcl")
     parser.add_argument("--dest", default="runs/signoff", help="folder for the excerpts")
     args = parser.parse_args()
 
     run = Path(args.run)
     dest = Path(args.dest)
+    script = "scripts/signoff_excerpts.py"
     try:
         report = json.loads((run / "report.json").read_text())
         name = report["name"]
+        print(f"signoff_excerpts: reading {name} from {run}")
+
+        # Verdict lines of the log
         log = Path(args.log).read_text().splitlines()
-        start = next((n for n, line in enumerate(log)
-                      if line.startswith("signoff ") and line.rstrip().endswith(f"logs in {args.run}")), None)
+        start = next((n for n, line in enumerate(log) if logged_here(line, run)), None)
         if start is None:
             raise Missing(f"{args.log}: no run of {name}")
         end = next((n for n in range(start, len(log)) if log[n].startswith("SIGNOFF ")), None)
         if end is None:
             raise Missing(f"{args.log}: no verdict")
-        excerpts = {
-            "report": ("Checks and verdict", log[start:end + 1]),
-            "func_SS_setup": ("Worst setup path, func mode, slow corner",
-                              first_path(run / "timing/func/SS/setup.rpt")),
-            "func_FF_hold": ("Worst hold path, func mode, fast corner", first_path(run / "timing/func/FF/hold.rpt")),
-            "shift_FF_hold": ("Worst hold path, shift mode, fast corner",
-                              first_path(run / "timing/shift/FF/hold.rpt")),
-        }
+        excerpts = {"report": ("Checks and verdict", script, log[start:end + 1])}
+
+        # Worst path of each timing report, over all its groups
+        timing = (
+            ("func_SS_setup", "setup", "func", "slow", "timing/func/SS/setup.rpt"),
+            ("shift_SS_setup", "setup", "shift", "slow", "timing/shift/SS/setup.rpt"),
+            ("func_FF_hold", "hold", "func", "fast", "timing/func/FF/hold.rpt"),
+            ("shift_FF_hold", "hold", "shift", "fast", "timing/shift/FF/hold.rpt"),
+        )
+        for suffix, check, mode, corner, relative in timing:
+            slack, group, lines = worst(paths(run / relative), run / relative)
+            title = f"Worst {check} path, {mode} mode, {corner} corner, group {group}"
+            excerpts[suffix] = (title, script, lines)
+            print(f"signoff_excerpts: {suffix}: group {group}, slack {slack:.4f} ns")
+
+        # Tap and over-limit port paths
+        port_report = Path(args.port_paths)
+        found = paths(port_report)
+        tap = [path for path in found if endpoint_name(path[2], "Startpoint").startswith("tap_")]
+        over_limit = [path for path in found if endpoint_name(path[2], "Endpoint").startswith("over_limit_o")]
+        origin = f"{script} from scripts/port_paths.tcl"
+        for suffix, kind, chosen in (("tap_input", "tap input", tap), ("over_limit_output", "over-limit output", over_limit)):
+            slack, group, lines = worst(chosen, f"{port_report}, {kind}")
+            title = f"Worst {kind} path, func mode, slow corner, group {group}"
+            excerpts[suffix] = (title, origin, lines)
+            print(f"signoff_excerpts: {suffix}: group {group}, slack {slack:.4f} ns")
+
+        # Drop of each rail
         ir = []
         for item in report["checks"]["ir"]["items"]:
             ir.append(f"{item['name']}: {item['status']}, {item['text']}")
         for rail in ("VDD", "VSS"):
             ir += [""] + ir_block(run / f"ir/{rail}.log")
-        excerpts["ir"] = ("Static IR drop of each rail, typical corner", ir)
+        excerpts["ir"] = ("Static IR drop of each rail, typical corner", script, ir)
+
+        # Power figures
         figures = report["checks"]["power"]["figures"]
         if "power_mw" not in figures:
             raise Missing("power check without power_mw")
         power = [f"{key:28} {value['value']:.3f}" for key, value in figures.items()]
-        excerpts["power"] = ("Power on the workload run, typical corner", power)
+        excerpts["power"] = ("Power on the workload run, typical corner", script, power)
     except (OSError, KeyError, ValueError, Missing) as error:
         print(f"signoff_excerpts: FAIL, {error}")
         return 1
 
     dest.mkdir(parents=True, exist_ok=True)
-    for suffix, (title, lines) in excerpts.items():
+    for suffix, (title, origin, lines) in excerpts.items():
         path = dest / f"{name}_{suffix}.txt"
-        head = f"{title} ({name} sign-off run of commit {args.commit}; written by scripts/signoff_excerpts.py)"
+        head = f"{title} ({name} sign-off run of commit {args.commit}; written by {origin})"
         path.write_text("\n".join([head, ""] + lines) + "\n")
         print(f"signoff_excerpts: wrote {path}")
     return 0
