@@ -16,8 +16,10 @@ empty :=
 space := $(empty) $(empty)
 
 include tools/tools.mk
+include tools/eco.mk
 -include flow/flow.mk
 include checks/checks.mk
+include eco/eco.mk
 
 .PHONY: synth equivalence-synth FORCE
 FORCE:
@@ -62,12 +64,14 @@ place-check: $(BUILD)/3_place.odb
 early-check: $(BUILD)/3_place.odb
 	signoff run signoff/bwm.toml -D variant=$(VARIANT) --early $(BUILD)/3_place.def --out build/signoff/early-$(VARIANT)
 
-# Continuous integration: the model's tests, the function checks, both variants through placement with their
-# checks, the pins of the two placed layouts side by side, and the own checks on the base's placed layout
+# Continuous integration: the model's tests, the function checks of release 1.0 and of the patched release 1.1,
+# both variants through placement with their checks, the pins of the two placed layouts side by side, and the
+# own checks on the base's placed layout
 .PHONY: ci-layout
 ci:
 	python3 -m pytest -q -p no:cacheprovider model/tests
 	signoff run signoff/bwm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) eco-ci
 	$(MAKE) ci-layout VARIANT=base
 	$(MAKE) ci-layout VARIANT=narrow
 	$(MAKE) pin-compare-placed
@@ -82,10 +86,13 @@ ci-layout:
 
 # Whole sign-off: for each variant every stage to GDS and the views, the project's own checks on the final
 # layout, the sign-off command and two further draws of its DRC windows; then the pin comparison of the two
-# revisions. The sign-off run applies the release bars; SIGNOFF_FLAGS=--record writes the figures instead.
+# revisions; then the same for the ECO of release 1.1 on each revision. The sign-off run applies the release
+# bars; SIGNOFF_FLAGS=--record writes the figures instead.
 .PHONY: signoff signoff-variant signoff-checks signoff-run
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?= --release
+SIGNOFF_CONFIG ?= signoff/bwm.toml
+SIGNOFF_VARIANT ?= $(VARIANT)
 DRC_SEEDS := 2 3
 DRC_JOBS ?= 3
 signoff:
@@ -93,6 +100,9 @@ signoff:
 	$(MAKE) -k signoff-variant VARIANT=base || status=1; \
 	$(MAKE) -k signoff-variant VARIANT=narrow || status=1; \
 	$(MAKE) pin-compare || status=1; \
+	$(MAKE) -k eco-signoff-variant VARIANT=base || status=1; \
+	$(MAKE) -k eco-signoff-variant VARIANT=narrow || status=1; \
+	$(MAKE) eco-pin-compare || status=1; \
 	exit $$status
 
 signoff-variant:
@@ -100,11 +110,12 @@ signoff-variant:
 	status=0; \
 	$(MAKE) -k own-checks check-clock-slew floorplan-check CHECK_STAGE=6_final || status=1; \
 	$(MAKE) -k -j 3 signoff-checks || status=1; \
+	$(MAKE) signoff-excerpts || status=1; \
 	exit $$status
 
 signoff-run:
 	mkdir -p build/signoff
-	signoff run signoff/bwm.toml -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bwm-$(VARIANT) \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bwm-$(VARIANT) \
 	    | tee build/signoff/bwm-$(VARIANT).log
 
 # The sign-off run beside the DRC check on other windows of the die, one run for each seed; then the windows
@@ -114,7 +125,18 @@ signoff-checks: signoff-run $(foreach seed,$(DRC_SEEDS),drc-draw-$(seed))
 	    $(foreach seed,$(DRC_SEEDS),--draw seed$(seed)=build/signoff/bwm-$(VARIANT)-drc-seed$(seed)) \
 	    | tee build/signoff/drc-draws-$(VARIANT).txt
 
+# Worst tap input and over-limit output paths of the sign-off layout, then the excerpts for reviewers. The
+# sign-off database is written by another version of the database library than the router's, so the open
+# timer reads it.
+.PHONY: signoff-excerpts
+SIGNOFF_COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null)
+signoff-excerpts:
+	PORT_RUN=build/signoff/bwm-$(VARIANT) PORT_REPORT=build/signoff/port-paths-$(VARIANT).rpt \
+	    openroad -exit -no_init -no_splash scripts/port_paths.tcl 2>&1 | tee build/signoff/port-paths-$(VARIANT).log
+	python3 scripts/signoff_excerpts.py --run build/signoff/bwm-$(VARIANT) --log build/signoff/bwm-$(VARIANT).log \
+	    --commit $(SIGNOFF_COMMIT) --port-paths build/signoff/port-paths-$(VARIANT).rpt
+
 drc-draw-%:
 	mkdir -p build/signoff
-	signoff run signoff/bwm.toml -D variant=$(VARIANT) -j $(DRC_JOBS) --only drc --seed $* \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(DRC_JOBS) --only drc --seed $* \
 	    --out build/signoff/bwm-$(VARIANT)-drc-seed$* | tee build/signoff/bwm-$(VARIANT)-drc-seed$*.log

@@ -277,7 +277,8 @@ changes (see Timestamp).
      - RO
      - 0x4257_1110
      - constant: 31..16 0x4257, 15..12 ``MINOR`` (1; 0 in release 1.0),
-       11..8 ``MAJOR`` (1), 7..0 ``g_MONITORS``
+       11..8 ``MAJOR`` (1), 7..0 ``g_MONITORS``; compare ``MAJOR`` first,
+       then ``MINOR``
    * - 0x0004
      - ``BUCKET_LENGTH``
      - RW
@@ -457,8 +458,14 @@ Where requests meet
      - The read returns the bit as held just before its core edge. A set at
        that edge or later shows at the next read.
    * - Record interrupt and over-limit interrupt at once
-     - ``irq_o`` stays 1 while either enabled source holds a 1. Clearing one
-       source leaves it 1 until the other is cleared or disabled.
+     - ``irq_o`` stays 1 while either enabled source holds a 1, with the lag
+       of section Over-limit interrupt. Clearing one source leaves it 1
+       until the other is cleared or disabled.
+   * - AXI reset while a write to ``OVER_LIMIT_STATUS`` or
+       ``OVER_LIMIT_IRQ_ENABLE`` is in flight
+     - The write either took effect at its core edge or is dropped, and you
+       can't tell which from the ports. Read the register back after the
+       reset.
    * - ``TIME_LOW`` read while the timestamp changes
      - ``TIME_HIGH`` holds the upper half of the same value that
        ``TIME_LOW`` returned.
@@ -475,9 +482,10 @@ Responses are OKAY (0) or SLVERR (2). ``s_axi_bvalid_o`` and
 ``s_axi_rvalid_o`` stay high until their ready input is seen. A response
 takes at most 16 ``clk_axi`` cycles when the record memory is free.
 
-``irq_o`` is registered in ``clk_axi``. It is 1 while any bit of
-``IRQ_STATUS`` AND ``IRQ_ENABLE`` or of ``OVER_LIMIT_STATUS`` AND
-``OVER_LIMIT_IRQ_ENABLE`` is 1 (see Over-limit interrupt).
+``irq_o`` is registered in ``clk_axi``. It follows the OR of every bit of
+``IRQ_STATUS`` AND ``IRQ_ENABLE`` and of ``OVER_LIMIT_STATUS`` AND
+``OVER_LIMIT_IRQ_ENABLE`` one or two core cycles later, as section
+Over-limit interrupt gives.
 
 Timestamp
 ---------

@@ -858,8 +858,9 @@ the register block, never at its flip-flop. The flip-flop to pin path of
 Clocks and scan
 ~~~~~~~~~~~~~~~
 
-Each new clock gate takes its clock from the tree net that clocks
-``u_gate_irq_enable``, and drives its 16 flip-flops through one clock
+``u_axi.irq_o`` is clocked on every ``clk_axi`` edge, with no gate, so the
+second source needs no change to its clock. Each new clock gate takes its
+clock from the tree net that clocks ``u_gate_irq_enable``, and drives its 16 flip-flops through one clock
 buffer, as the 1.0 tree does below each gate. The gates' test enables and
 the flip-flops' scan enables join the scan enable net that their chain
 neighbours use.
@@ -867,9 +868,11 @@ neighbours use.
 The 32 new flip-flops are scan flip-flops. Each one is inserted into a
 chain between two ``clk_core`` flip-flops near it, so no chain gains a
 change of clock or a lockup latch. The 1.0 chains hold 758 to 775
-flip-flops, a spread of 2.2%. The script inserts each new flip-flop into the
-shortest chain that passes within reach, which keeps the spread within 5%
-(at most about 795 flip-flops in a chain while the shortest has 758).
+flip-flops (base) and 754 to 779 (narrow). The script inserts each new
+flip-flop into the shortest chain that passes within 30 um, and never lets
+a chain grow past 5% over the shortest one (795 flip-flops in the base
+revision while its shortest chain has 758). The 32 flip-flops stand within
+a few micrometres of each other, so several chains pass near enough.
 
 Size, timing and bounds
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -927,7 +930,9 @@ new cells to free their pins, so the bound on nets rerouted is 1,000.
      - 943.4 - 28 = 915 ps less clock-to-output and setup; the 1.0 read
        data paths have +139 ps, and one OR adds about 25 ps
    * - over-limit bit to status register
-     - 915 ps, over up to 200 um of wire from the south edge
+     - 915 ps, over up to 250 um of wire from the south edge (bits 0 and 1
+       are registered near the west end); the 1.0 ``OVER_LIMIT`` read path
+       already takes this route
    * - over-limit bit to the status gate's enable
      - 915 ps less the gate's clock lead of about 40 ps over its registers
    * - new registers to ``irq_o``
@@ -941,7 +946,10 @@ What can't be kept
 ~~~~~~~~~~~~~~~~~~
 
 The ECO keeps the ports, pin shapes, pin order, outline and the placement
-of every 1.0 cell. It can't keep the netlist or its logic, because the
+of every 1.0 cell. Every 1.0 cell is locked while the new cells are
+legalized, and every 1.0 cell and untouched 1.0 net is marked don't-touch
+while the new logic is repaired, so repair only adds buffers on new and
+touched nets. It can't keep the netlist or its logic, because the
 function changes, and it can't keep the base layers or the wires, because
 new cells are placed and new and touched nets are routed. Filler cells
 are removed where new cells go and placed again after them.

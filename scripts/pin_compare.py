@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Pin comparison of the base and narrow revisions"""
+"""Pin comparison of two layouts: the base and narrow revisions, or a revision before and after an ECO"""
 
 import argparse
 import csv
@@ -127,7 +127,11 @@ def main():
     parser.add_argument("--base", required=True, type=Path, help="DEF of the base revision")
     parser.add_argument("--narrow", required=True, type=Path, help="DEF of the narrow revision")
     parser.add_argument("--output", required=True, type=Path, help="folder for pins.csv and summary.txt")
+    parser.add_argument("--same", action="store_true",
+                        help="the second layout must keep the first one's die and every pin shape, supply pins included")
+    parser.add_argument("--labels", default="base,narrow", help="names of the two layouts in the tables")
     arguments = parser.parse_args()
+    first, second = arguments.labels.split(",")
 
     try:
         base_units, base_die, base_pins = read_pins(arguments.base)
@@ -146,6 +150,9 @@ def main():
         print("pin_compare: FAIL, the dies differ in more than their east edge")
         return 1
     print(f"pin_compare: the east edge moves by {shift / units:+.3f} um", flush=True)
+    if arguments.same and shift != 0:
+        print("pin_compare: FAIL, the dies differ")
+        return 1
 
     rows = []
     breaks = {"added or lost": 0, "north, south and west in place": 0, "east moved with the edge": 0,
@@ -167,11 +174,13 @@ def main():
 
         if base is None or narrow is None:
             rule = "added or lost"
-            verdict = "added in narrow" if base is None else "lost in narrow"
+            verdict = f"added in {second}" if base is None else f"lost in {second}"
         elif base["special"] or narrow["special"]:
             # Supply pins are the grid's straps, which follow the core, so only their layers are compared
             rule = "supply pins"
             same = base["special"] == narrow["special"] and layers_of(base) == layers_of(narrow)
+            if arguments.same:
+                same = same and base["shapes"] == narrow["shapes"]
             verdict = "pass" if same else "layers differ"
         elif row["base_edge"] != row["narrow_edge"]:
             rule = "east moved with the edge" if "east" in (row["base_edge"], row["narrow_edge"]) \
@@ -233,14 +242,16 @@ def main():
     arguments.output.mkdir(parents=True, exist_ok=True)
     fields = ["pin", "rule", "verdict", "base_edge", "base_layer", "base_x_um", "base_y_um",
               "narrow_edge", "narrow_layer", "narrow_x_um", "narrow_y_um"]
+    rows.sort(key=order)
     with open(arguments.output / "pins.csv", "w", newline="") as table:
-        writer = csv.DictWriter(table, fieldnames=fields)
-        writer.writeheader()
-        rows.sort(key=order)
-        writer.writerows(rows)
+        writer = csv.writer(table)
+        writer.writerow([field.replace("base_", f"{first}_").replace("narrow_", f"{second}_") for field in fields])
+        for row in rows:
+            writer.writerow([row[field] for field in fields])
 
-    lines = [f"base    {arguments.base}, {len(base_pins)} pins, die {(base_die[2] - base_die[0]) / units:.3f} um wide",
-             f"narrow  {arguments.narrow}, {len(narrow_pins)} pins, die {(narrow_die[2] - narrow_die[0]) / units:.3f} um wide",
+    width = max(len(first), len(second)) + 2
+    lines = [f"{first:{width}}{arguments.base}, {len(base_pins)} pins, die {(base_die[2] - base_die[0]) / units:.3f} um wide",
+             f"{second:{width}}{arguments.narrow}, {len(narrow_pins)} pins, die {(narrow_die[2] - narrow_die[0]) / units:.3f} um wide",
              f"east edge moved by {shift / units:+.3f} um", ""]
     for rule in breaks:
         status = "pass" if breaks[rule] == 0 else "FAIL"
