@@ -89,3 +89,15 @@ floorplan-check-eco:
 eco-pin-compare:
 	python3 scripts/pin_compare.py --base build/bwm-base-eco/final.def --narrow build/bwm-narrow-eco/final.def \
 	    --output $(COMPARE_DIR)/eco
+
+# Move one north pin by a track in a copy of the base ECO layout, and require the comparison with 1.0 to fail
+.PHONY: eco-pin-compare-bad
+eco-pin-compare-bad:
+	mkdir -p $(COMPARE_DIR)/eco-bad
+	awk '$$1 == "-" && $$2 == "irq_o" { pin = 1 } pin && $$2 == "FIXED" { $$4 += 48; pin = 0 } { print }' \
+	    build/bwm-base-eco/final.def > $(COMPARE_DIR)/eco-bad/final.def
+	if python3 scripts/pin_compare.py --same --labels 1.0,1.1 --base build/bwm-base/final.def \
+	    --narrow $(COMPARE_DIR)/eco-bad/final.def --output $(COMPARE_DIR)/eco-bad | tee $(COMPARE_DIR)/eco-bad/pin_compare.log; then \
+	    echo "pin-compare: FAIL, the moved pin passed"; exit 1; fi
+	grep -q "irq_o: moved" $(COMPARE_DIR)/eco-bad/pin_compare.log || { echo "pin-compare: FAIL, not failed on irq_o"; exit 1; }
+	@echo "pin-compare: the moved pin failed as it should"

@@ -7,7 +7,7 @@ variant = "base"
 
 # Release 1.1: the patched RTL, its synthesis for the equivalence check, and the ECO's layout
 [files]
-synth = "build/eco/synth.v"
+synth = "build/bwm-eco/synth.v"
 def = "build/bwm-$variant-eco/final.def"
 gds = "build/bwm-$variant-eco/final.gds"
 
