@@ -210,10 +210,11 @@ Release 1.1 adds an interrupt for the over-limit bits, so that software
 need not poll ``OVER_LIMIT``. Release 1.0 has neither register below, and
 reads 0 at their addresses.
 
-Each register transfer is carried out at one core edge, its core edge,
-which lies after the transfer's AXI4-Lite handshake and before its
-response. A write changes a register at its core edge. A read returns the
-value that the register holds just before its core edge.
+Each register transfer is carried out at one core edge, its core edge. It
+is the ``clk_core`` edge that ends the transfer's AXI4-Lite handshake or a
+later one, and it comes before the response. A write changes a register at
+its core edge. A read returns the value that the register holds just before
+its core edge.
 
 Bit m of ``OVER_LIMIT_STATUS`` is set at every core edge before which
 ``over_limit_o[m]`` is 1. If ``over_limit_o[m]`` becomes 1 at edge k, the
