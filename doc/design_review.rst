@@ -4,7 +4,8 @@ Loiblpass-BWM design review
 The block's plan was reviewed against the specification's requirements by
 working concrete cases through it, and the table keeps each finding that
 held (R rows from the first reading, S rows from a second, T rows from the
-review of the signed-off layouts before release 1.0).
+review of the signed-off layouts before release 1.0, U rows from the review
+of the release 1.1 plan, the over-limit interrupt ECO).
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +163,48 @@ review of the signed-off layouts before release 1.0).
        both modes, run by ``make signoff`` (figures in
        runs/12_release.rst); the check fails on a layout with a shrunk root
        buffer (checks/README.rst)
+   * - U1
+     - The 32 new flip-flops stand within a few micrometres of each other.
+       Inserted into "the shortest chain within reach" with no cap, they
+       could all go into the 775-flip-flop chain, which would then hold 807,
+       6.5% over the shortest chain (758) against the 5% limit.
+     - medium
+     - The ECO script never lets a chain grow past 5% over the shortest one
+       (795 in the base revision) and takes the shortest chain within
+       30 um. The specification gives the rule and the 1.0 chain lengths.
+     - ``chains.py`` on both ECO layouts in ``make signoff`` (runs/13)
+   * - U2
+     - The interface page described ``irq_o`` as the plain OR of the enabled
+       status bits in two places, while the interrupt section gives a lag of
+       one or two core cycles. A check written from those two places fails
+       in that gap after each set and each clear.
+     - low
+     - Both places now refer to the lag of section Over-limit interrupt.
+     - ``limits`` run: exact ``irq_o`` rise for bits 0 and 15, falls within
+       the clearing write's window
+   * - U3
+     - An AXI reset just after the handshake of a write that clears
+       ``OVER_LIMIT_STATUS`` had no stated outcome, since the core edge can
+       come up to 16 cycles later and the core side drops a transfer in
+       progress.
+     - low
+     - The page states that such a write either took effect or was dropped,
+       and that you read the register back.
+     - ``reset_axi`` run reads both registers back after a mid-traffic AXI
+       reset and after one of minimum length
+   * - U4
+     - The over-limit flip-flops of bits 0 and 1 stand 208 to 246 um from
+       the status register, beyond the 200 um that the budget row named.
+     - low
+     - The budget row gives 250 um. The 1.0 ``OVER_LIMIT`` read path
+       already takes this route with positive slack.
+     - setup at the slow corner in both ECO revisions (runs/13)
+   * - U5
+     - ``MINOR`` sits above ``MAJOR`` in ``BLOCK_ID``, so bits 15..8 read
+       0x11 in release 1.1 and would read 0x02 in a release 2.0. Software that
+       compares the byte as one number rejects 2.0.
+     - low
+     - The register table tells software to compare ``MAJOR`` first, then
+       ``MINOR``. The order stays, so that release 1.1 only adds ones to the
+       1.0 read data and the ECO removes no term of it.
+     - ``registers`` run reads 0x4257_1110

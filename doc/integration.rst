@@ -227,6 +227,55 @@ pins match. The narrow revision can therefore share the base's top-level
 wiring on three sides. ``make pin-compare-placed`` runs the same comparison
 on the placed layouts, as continuous integration does.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the over-limit interrupt: ``OVER_LIMIT_STATUS`` at 0x0024,
+``OVER_LIMIT_IRQ_ENABLE`` at 0x0028 and a second source of ``irq_o``
+(doc/interface.rst, section Over-limit interrupt). ``BLOCK_ID`` reads
+0x4257_1110 (``MINOR`` = 1). The ports, their edges and every pin shape stay
+as in release 1.0, so the top level needs no new wiring. Every 1.0 register
+and its behaviour stay, and the two new registers read 0 in release 1.0.
+Software that must serve both releases tells them apart by ``MINOR``.
+
+Release 1.1 is made as an ECO on the routed 1.0 layout of each revision
+(doc/specification.rst, section Over-limit interrupt (release 1.1)). Both
+1.1 revisions are built by the same make targets as 1.0 with ``-eco``
+appended to the revision, and ``make signoff`` builds and signs off all
+four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - View
+     - Target
+     - Where it lands
+   * - ECO layout
+     - ``make eco-layout VARIANT=<v>``
+     - ``build/bwm-<v>-eco/6_final.odb``, ``final.def`` and ``6_final.spef``,
+       from ``build/bwm-<v>/6_final.odb``
+   * - GDS, picture and hand-off views
+     - ``make eco-views VARIANT=<v>``
+     - ``build/bwm-<v>-eco/final.gds``, ``reports/final.png`` and
+       ``handoff/``, with the same files as release 1.0
+   * - patched sources and their synthesis
+     - ``make eco-source eco-synth``
+     - ``build/eco/src/`` (RTL, model, testbench and cases) and
+       ``build/bwm-eco/synth.v``, the reference of the equivalence checks
+   * - pin comparison of the two 1.1 revisions
+     - ``make eco-pin-compare``
+     - ``build/handoff_compare/eco/``
+   * - pins of each 1.1 revision against its 1.0 layout
+     - ``make eco-signoff-variant VARIANT=<v>``
+     - ``build/handoff_compare/eco-<v>/``: every pin shape, supply pins
+       included, must be unchanged
+
+The Liberty models of release 1.1 are written from the ECO layouts. Port
+timing can differ a little from 1.0 where the ECO rerouted a net, as on the
+over-limit bits, which the new status register also reads. Use the views of
+the release that you integrate.
+
 Estimates
 ---------
 

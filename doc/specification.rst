@@ -1022,6 +1022,38 @@ The reset runs are built into the bench.
        mixed nor decreasing
      - R7
 
+Release 1.1 keeps the twelve runs. Its bench, model and cases are patches
+in eco/, written from this specification and the interface page by another
+author than the RTL patch, and the bench reads the patched cases from the
+folder that ``+cases`` names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Run
+     - What release 1.1 adds
+     - Review finding
+   * - ``limits``
+     - each status bit set at its edge, a read and a clear swept across a
+       set, a clear while still over and after the drop, byte strobes on the
+       clear and on the enable, enable masking, the exact ``irq_o`` rise,
+       and both interrupt sources at once
+     - U2
+   * - ``registers``
+     - ``BLOCK_ID`` 0x4257_1110, reset values and byte strobes of both new
+       registers, the next unmapped addresses
+     - U5
+   * - ``reset_core``
+     - both registers cleared by a core reset in mid-traffic, and read as 0
+       with ``irq_o`` low right after a reset of minimum length
+     -
+   * - ``reset_axi``, ``reset_sys``
+     - both registers kept through each reset in mid-traffic, read right
+       after a reset of minimum length, and ``irq_o`` from the over-limit
+       source alone
+     - U3
+
 Sign-off runs the bench on the RTL and on the netlists from random start
 states, measures coverage and draws mutants. It also checks equivalence, the
 crossings, timing in both modes at the slow and fast corners, the layout,
