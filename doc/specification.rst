@@ -911,7 +911,7 @@ Size, timing and bounds
 
 This gives about 180 cells of logic and at most 400 cells in all (0.6% of
 68,629). The ECO's own sign-off goals bound the cells added at 600 and the
-cells removed and moved at 0, with filler cells excepted.
+cells removed, moved and resized at 0. Filler cells are not counted.
 
 A net is rerouted when it gains or loses a pin. These are about 250 new
 nets, the 34 request register outputs, the 16 over-limit bits, the two

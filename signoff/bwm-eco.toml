@@ -11,12 +11,13 @@ synth = "build/bwm-eco/synth.v"
 def = "build/bwm-$variant-eco/final.def"
 gds = "build/bwm-$variant-eco/final.gds"
 
-# The ECO starts from the revision's routed 1.0 layout
+# The ECO starts from the revision's routed 1.0 layout. The netlist, its logic and the base layers can't be
+# kept, since the function changes and new cells and wires are added.
 [frozen]
 start = "build/bwm-$variant/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*"]
-reason = "filler cells are removed where the new cells go and placed again after them"
+except = ["u_regs.over_limit_*", "u_regs.u_gate_over_limit_*", "clkbuf_eco_*"]
+reason = "the new registers, their clock gates and the gates' clock buffers join the 1.0 clock tree as new sinks"
 
 # No 1.0 cell moved or removed, and the additions within the specification's bounds
 [[goal]]
@@ -29,6 +30,10 @@ max = 0
 
 [[goal]]
 figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
 max = 0
 
 [[goal]]
