@@ -68,7 +68,7 @@ def logged_here(line, run):
     if not line.startswith("signoff ") or "logs in " not in line:
         return False
     logged = Path(line.rstrip().rsplit("logs in ", 1)[1])
-    return run.parts[-len(logged.parts):] == logged.parts
+    return logged.resolve() == run.resolve()
 
 
 def main():
