@@ -30,6 +30,7 @@ class Layout:
         self.nets = []
         section = None
         pin = None
+        connections = False
         with open(path) as lines:
             for line in lines:
                 words = line.split()
@@ -66,9 +67,16 @@ class Layout:
                         at = words.index("(")
                         self.pins[pin]["at"] = (int(words[at + 1]) / self.units, int(words[at + 2]) / self.units)
                 elif section == "NETS":
+                    # Read the connections, which come before the first option. Wires and vias of a routed
+                    # layout follow as options and hold coordinates in the same brackets.
                     if words[0] == "-":
                         self.nets.append([])
-                    self.nets[-1] += [(name.replace("\\", ""), term) for name, term in re.findall(r"\( (\S+) (\S+) \)", line)]
+                        connections = True
+                    if connections:
+                        head = line.split("+", 1)[0]
+                        self.nets[-1] += [(name.replace("\\", ""), term)
+                                          for name, term in re.findall(r"\( (\S+) (\S+) \)", head)]
+                        connections = "+" not in line
                 elif section == "SPECIALNETS":
                     self.supply_layers.update(re.findall(r"\b(M\d)\b", line))
         self.core = (min(r[0] for r in self.rows), min(r[1] for r in self.rows),
@@ -221,7 +229,7 @@ def main():
     scan = sum(1 for c in layout.components.values() if c[0].startswith("SDF"))
     checks.judge("scan flip-flops", not plain and scan > 0, "%d scan flip-flops, %d plain %s" % (scan, len(plain), plain[:3]))
 
-    # Scan chains from each scan input to its scan output, through buffers and lockup latches
+    # Scan chains from each scan input to its scan output, through buffers, inverters and lockup latches
     outputs = {}
     readers = {}
     for index, net in enumerate(layout.nets):
@@ -233,7 +241,8 @@ def main():
             if inst == "PIN" and term.startswith("scan_out_o"):
                 readers.setdefault(index, []).append((inst, term))
     def successor(net):
-        """The one scan input, latch or scan output that a net reaches, through buffers"""
+        """The one scan input, latch or scan output that a net reaches, through buffers and the inverters
+        that repair puts on a routed layout"""
         found = []
         pending = [net]
         for depth in range(8):
@@ -241,7 +250,7 @@ def main():
             for index in pending:
                 for inst, term in readers.get(index, []):
                     master = layout.components.get(inst, ("PIN",))[0]
-                    if term == "A" and master.startswith("BUF") and (inst, "Y") in outputs:
+                    if term == "A" and master.startswith(("BUF", "INV")) and (inst, "Y") in outputs:
                         following.append(outputs[(inst, "Y")])
                     elif term != "A":
                         found.append((inst, term))
