@@ -850,10 +850,13 @@ lies in the east of the core, with the interrupt registers at about
    * - interrupt OR
      - ``u_axi.irq_o``
 
-Each over-limit bit is taken from the copy of its net that already reaches
-the register block, never at its flip-flop. The flip-flop to pin path of
-``over_limit_o`` then sees no added load, which keeps its 1.0 slack
-(+117 ps at the slow corner in the base revision).
+Each over-limit bit is taken off its flip-flop's path to the pin. Where the
+1.0 netlist has a buffered branch of the bit that does not lead to the pin,
+the new logic joins the branch nearest the register block. Otherwise a new
+buffer beside the flip-flop starts the branch. The pin path then gains at
+most that buffer's input and a short wire, about 1.5 fF, which costs the
+flip-flop to pin path about 10 ps of its 1.0 slack of +144 ps at the slow
+corner (base revision, runs/signoff/bwm-base_over_limit_output.txt).
 
 Clocks and scan
 ~~~~~~~~~~~~~~~

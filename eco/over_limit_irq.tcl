@@ -16,6 +16,7 @@ set rules $platform_dir/rcx_patterns.rules
 file mkdir $reports
 set added {}
 set touched {}
+set pinned {}
 
 # Index the 1.0 cells by name and record where each one stands
 set old_cells {}
@@ -28,6 +29,15 @@ foreach inst [$block getInsts] {
     dict set is_old $inst 1
 }
 puts "eco: [llength $old_cells] cells in the 1.0 layout, fillers aside"
+
+# Lock every 1.0 cell in place until the layout is written, since repair legalizes its own buffers too
+set statuses {}
+foreach inst $old_cells {
+    dict set statuses $inst [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
 
 proc find_cell {name} {
     set inst [$::block findInst $name]
@@ -136,6 +146,50 @@ proc tap {register polarity point} {
         dict set ::inverted $key $output
     }
     return [dict get $::inverted $key]
+}
+
+# Give a copy of a register's output for a new branch, off the register's path to its output port, so that
+# the port path gains no load. Without such a copy, a buffer beside the register starts the branch.
+proc reaches_port {net} {
+    foreach copy [signal_copies $net 0] {
+        if {[llength [[lindex $copy 0] getBTerms]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc tap_branch {register polarity point} {
+    set inst [find_cell $register]
+    set source [[$inst findITerm QN] getNet]
+    set best ""
+    set best_distance 1e18
+    foreach copy [signal_copies $source 0] {
+        lassign $copy net copy_sense
+        if {[reaches_port $net]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set gap [distance [centre [$iterm getInst]] $point]
+            if {$gap < $best_distance} {
+                set best_distance $gap
+                set best $copy
+            }
+        }
+    }
+    if {$best eq ""} {
+        set best [list [new_gate BUFx2 [list A $source] [centre $inst]] 0]
+        dict set ::pinned [lindex $::added end] 1
+        lappend ::touched $source
+    }
+    lassign $best net copy_sense
+    if {$copy_sense == $polarity} {
+        lappend ::touched $net
+        return $net
+    }
+    set output [new_gate INVx1 [list A $net] $point]
+    lappend ::touched $net
+    return $output
 }
 
 # Place a new gate at a point with its inputs joined, and give its output net
@@ -262,7 +316,7 @@ foreach register {status enable} {
 # Set each status bit on its over-limit bit and clear it on a write of one, the set winning
 for {set bit 0} {$bit < 16} {incr bit} {
     set lane [expr {$bit / 8}]
-    set over_n($bit) [tap [format {u_capture.over_limit_o\[%d\]$_SDFF_PP0_} $bit] 0 $interrupt_point]
+    set over_n($bit) [tap_branch [format {u_capture.over_limit_o\[%d\]$_SDFF_PP0_} $bit] 0 $interrupt_point]
     set clear [new_gate NOR2x1 [list A $clear_n($lane) B [request wdata_o $bit 0]] $interrupt_point]
     set hold_n [new_gate OA21x2 [list A1 $q_n(status,$bit) A2 $clear B $over_n($bit)] $interrupt_point]
     set next [new_gate NOR2x1 [list A $reset_at_interrupt B $hold_n] $interrupt_point]
@@ -323,7 +377,7 @@ or_into {u_axi.irq_o$_SDFF_PP0_} [list $level] $irq_point
 puts "eco: [llength $added] cells added, [llength [lsort -unique $touched]] 1.0 nets touched"
 
 # Pull each new cell to the mean of the pins that it joins, taking the nearest pin of a 1.0 net, until the
-# cells settle; 1.0 cells stay where they are
+# cells settle. 1.0 cells stay where they are, and so do the branch buffers beside the over-limit registers.
 set is_new {}
 foreach inst $added {
     dict set is_new $inst 1
@@ -347,6 +401,9 @@ proc old_pins {net} {
 }
 for {set round 0} {$round < 30} {incr round} {
     foreach inst $added {
+        if {[dict exists $pinned $inst]} {
+            continue
+        }
         set here [centre $inst]
         set pulls {}
         foreach iterm [$inst getITerms] {
@@ -383,24 +440,14 @@ for {set round 0} {$round < 30} {incr round} {
     }
 }
 
-# Legalize the new cells into free sites, with every 1.0 cell locked in place
+# Legalize the new cells into free sites around the locked 1.0 cells
 proc legalize {} {
-    set statuses {}
-    foreach inst $::old_cells {
-        dict set statuses $inst [$inst getPlacementStatus]
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
     foreach inst $::added {
         if {[$inst getPlacementStatus] ne "PLACED"} {
             $inst setPlacementStatus PLACED
         }
     }
     detailed_placement
-    dict for {inst status} $statuses {
-        $inst setPlacementStatus $status
-    }
 }
 set targets {}
 foreach inst $added {
@@ -586,6 +633,7 @@ check_placement -verbose
 global_connect
 foreach inst $old_cells {
     $inst setDoNotTouch 0
+    $inst setPlacementStatus [dict get $statuses $inst]
 }
 foreach net $frozen_nets {
     $net setDoNotTouch 0
