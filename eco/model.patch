@@ -95,20 +95,29 @@ index c574c9b..e47fc1a 100644
          for offset in range(0, MONITOR_STRIDE, 4):
              addresses.append(monitor_address(monitor, offset))
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 2fa102f..813802b 100644
+index 2fa102f..edc06a5 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -11,7 +11,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+@@ -9,12 +9,12 @@ import sys
+ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+ 
  from bwm_model import (  # noqa: E402
-     BASE, BLOCK_ID, BUCKET_INDEX, BUCKET_LENGTH, BUCKETS, Bwm, BYTE_LIMIT,
-     CLASS_FILTER, ID_FILTER, IRQ_ENABLE, IRQ_STATUS, LIMIT, MASK_24, MASK_32,
+-    BASE, BLOCK_ID, BUCKET_INDEX, BUCKET_LENGTH, BUCKETS, Bwm, BYTE_LIMIT,
+-    CLASS_FILTER, ID_FILTER, IRQ_ENABLE, IRQ_STATUS, LIMIT, MASK_24, MASK_32,
 -    MONITORS, OVER_LIMIT, RECORD_ENABLE, REQUEST_LIMIT,
-+    MONITORS, OVER_LIMIT, OVER_LIMIT_IRQ_ENABLE, OVER_LIMIT_STATUS,
-+    RECORD_ENABLE, REQUEST_LIMIT,
-     SLIDING_BYTES, SLIDING_REQUESTS, SLOTS, SLVERR, TAPS, TIME_HIGH,
-     TIME_LOW, Record, drain_slot, monitor_address, record_address,
-     record_status_address)
-@@ -48,9 +49,10 @@ def changed(changes, key, low, high):
+-    SLIDING_BYTES, SLIDING_REQUESTS, SLOTS, SLVERR, TAPS, TIME_HIGH,
+-    TIME_LOW, Record, drain_slot, monitor_address, record_address,
+-    record_status_address)
++    BASE, BLOCK_ID, BUCKET_INDEX, BUCKET_LENGTH, BUCKET_LENGTH_MIN, BUCKETS,
++    Bwm, BYTE_LIMIT, CLASS_FILTER, ID_FILTER, IRQ_ENABLE, IRQ_STATUS, LIMIT,
++    MASK_24, MASK_32, MONITORS, OVER_LIMIT, OVER_LIMIT_IRQ_ENABLE,
++    OVER_LIMIT_STATUS, RECORD_ENABLE, RECORD_SLOTS, REQUEST_LIMIT,
++    SLIDING_BYTES, SLIDING_REQUESTS, SLOTS, SLVERR, TAPS, TIME_HIGH, TIME_LOW,
++    Record, drain_slot, monitor_address, record_address, record_status_address)
+ 
+ CYCLES_PER_COMMAND = 40
+ SETTLE = 4
+@@ -48,9 +48,10 @@ def changed(changes, key, low, high):
  
  
  class Case:
@@ -120,7 +129,7 @@ index 2fa102f..813802b 100644
          self.rng = random.Random(seed)
          self.limits = limits or {}
          self.model = Bwm()
-@@ -129,7 +131,8 @@ class Case:
+@@ -129,7 +130,8 @@ class Case:
          high = self._open()
          resp = self.model.write(addr, data, strobe)
          guard = {BUCKET_LENGTH: ("index",), RECORD_ENABLE: ("wrap",),
@@ -130,7 +139,115 @@ index 2fa102f..813802b 100644
          text = f"WR {addr:04X} {data:08X} {strobe:X} {resp:X}"
          if guard:
              self.checks.append((guard, self.segment, high + WRITE_MARGIN,
-@@ -820,12 +823,25 @@ def case_limits(case):
+@@ -581,6 +583,30 @@ def case_drain_slots(case):
+         read_record(case, monitor, 0)
+ 
+ 
++def drain_count(first, last, place):
++    """Count the drains of the monitors at place in their banks over the
++    edges after first up to and including last."""
++    return sum(1 for edge in range(first + 1, last + 1)
++               if edge % SLOTS // TAPS == place)
++
++
++def write_odd_window(case, place):
++    """Write a bucket length that closes the next window after an odd
++    number of drains at place, and return the edge of that wrap."""
++    earliest = 0
++    for _ in range(BUCKETS):
++        case.at_quiet([("index",)], earliest)
++        model = case.model
++        last_wrap = model.changes[("wrap",)][-1]
++        for length in range(BUCKET_LENGTH_MIN, 2 * BUCKET_LENGTH_MIN):
++            wrap = model.next_tick + (BUCKETS - 1 - model.index) * length
++            if drain_count(last_wrap, wrap, place) % 2:
++                case.write(BUCKET_LENGTH, length)
++                return wrap
++        earliest = model.next_tick + 1
++    raise GenerationError(f"{case.name}: no odd window for place {place}")
++
++
+ def case_tick_edge(case):
+     rng = case.rng
+     case.comment("Records in every cycle from 20 before to 20 after a tick")
+@@ -637,6 +663,20 @@ def case_tick_edge(case):
+         read_record(case, monitor, 0)
+         read_record(case, monitor, 1)
+ 
++    # Close one window after an odd number of drains for the first
++    # monitor of each bank, and the next one for the second
++    for place in range(2):
++        case.comment(f"A window of odd length for bank place {place}")
++        wrap = write_odd_window(case, place)
++        case.at(wrap - 21)
++        case.traffic_until(wrap + 20, full_traffic(rng))
++        if case.model.changes[("wrap",)][-1] != wrap:
++            raise GenerationError(f"{case.name}: no wrap at edge {wrap}")
++        case.at(wrap + 24 + MONITORS + 8)
++        for monitor in range(MONITORS):
++            slot = (case.model.pointer[monitor] - 1) % RECORD_SLOTS
++            read_record(case, monitor, slot)
++
+ 
+ def case_window_wrap(case):
+     rng = case.rng
+@@ -670,6 +710,25 @@ def case_window_wrap(case):
+         for slot in range(3):
+             read_record(case, monitor, slot)
+ 
++    case.comment("Sliding sums once the first two windows expired")
++    read_sums_one_by_one(case, range(MONITORS))
++
++    # Bucket lengths off the drain rotation move each bucket's first drain
++    # to other slots, and nothing may be left once every bucket expired
++    for monitor in range(MONITORS):
++        case.program(monitor, {BASE: 0, ID_FILTER: 0, **MATCH_ALL})
++    for length in (65, 73):
++        case.comment(f"One busy cycle in each {length}-cycle bucket of two "
++                     "windows, then expiry")
++        case.at_quiet([("index",)])
++        case.write(BUCKET_LENGTH, length)
++        start = case.model.next_tick + length // 2
++        for bucket in range(2 * BUCKETS):
++            case.at(start + bucket * length)
++            case.traffic([[random_record(rng) for _ in range(TAPS)]])
++        case.at(start + 3 * BUCKETS * length + length)
++        read_sums(case, range(MONITORS))
++
+ 
+ def case_idle_tap(case):
+     rng = case.rng
+@@ -714,6 +773,29 @@ def case_idle_tap(case):
+     read_sums(case, [0, 8, 15])
+     case.read(OVER_LIMIT)
+ 
++    case.comment("Records one ID bit away from the match on every tap")
++    match = 0x5A3
++    for monitor in range(MONITORS):
++        case.write(monitor_address(monitor, ID_FILTER), pack_id(match, 0xFFF))
++        case.write(monitor_address(monitor, CLASS_FILTER),
++                   pack_class(0xFFFF, 1, 1))
++
++    # Send each single-bit miss from all taps at once, between two hits
++    idents = [match] + [match ^ 1 << bit for bit in range(12)] + [match]
++    plan = {}
++    start = case.ready + 20
++    for number, ident in enumerate(idents):
++        plan[start + number] = [
++            Record(write=rng.getrandbits(1), qos=rng.getrandbits(4),
++                   id=ident, bytes=rng.randrange(1, 256),
++                   addr=rng.getrandbits(12))
++            for _ in range(TAPS)]
++    case.at(start - 10)
++    case.traffic_until(max(plan) + 40, plan.get)
++
++    case.comment("Only the two hits of each tap count")
++    read_sums(case, range(MONITORS))
++
+ 
+ def case_bank_forward(case):
+     rng = case.rng
+@@ -820,12 +902,25 @@ def case_limits(case):
      case.read(OVER_LIMIT)
      read_sums(case, [0, 2, 4, 5])
  
@@ -156,7 +273,7 @@ index 2fa102f..813802b 100644
  
      case.comment("Expiry of the three buckets")
      expiry = bucket * length - 1 + BUCKETS * length - length
-@@ -834,6 +850,32 @@ def case_limits(case):
+@@ -834,6 +929,32 @@ def case_limits(case):
      case.read(OVER_LIMIT)
      read_sums(case, [0, 2])
  
@@ -189,7 +306,23 @@ index 2fa102f..813802b 100644
  
  def choose_limits_limits(case, rng):
      final = case.trace[-1]
-@@ -875,7 +917,8 @@ def case_registers(case):
+@@ -869,13 +990,24 @@ def limits_placeholders():
+                                             (REQUEST_LIMIT, MASK_24))]}
+ 
+ 
++def sweep_lanes(case, addr):
++    """Write ones and zeros through alternate byte lanes, so that every
++    field bit is written and held both ways."""
++    for data, strobe in ((0xFFFF_FFFF, 0xF), (0x0000_0000, 0x5),
++                         (0xFFFF_FFFF, 0xA), (0x0000_0000, 0xA),
++                         (0xFFFF_FFFF, 0x5), (0x0000_0000, 0xA)):
++        case.write(addr, data, strobe)
++        case.read(addr)
++
++
+ def case_registers(case):
+     case.comment("Reset values")
+     case.read(BUCKET_INDEX)
      case.read(TIME_HIGH)
      case.read(0x1008)
      for addr in (BLOCK_ID, BUCKET_LENGTH, RECORD_ENABLE, IRQ_STATUS,
@@ -199,7 +332,20 @@ index 2fa102f..813802b 100644
          case.read(addr)
      case.read(0x0003)
      for monitor in range(MONITORS):
-@@ -963,13 +1006,14 @@ def case_registers(case):
+@@ -946,11 +1078,7 @@ def case_registers(case):
+             choice = patterns[(monitor + offset // 4) % len(patterns)]
+             case.write(addr, *choice)
+             case.read(addr)
+-            if monitor % 4 == 0:
+-                case.write(addr, 0xFFFF_FFFF, 0x3)
+-                case.read(addr)
+-                case.write(addr, 0x0000_0000, 0x8)
+-                case.read(addr)
++            sweep_lanes(case, addr)
+         case.write(monitor_address(monitor, SLIDING_BYTES), 0x1234_5678)
+         case.read(monitor_address(monitor, SLIDING_BYTES))
+ 
+@@ -963,13 +1091,14 @@ def case_registers(case):
                           (0xFFFF_FFFF, 0x3)):
          case.write(BUCKET_LENGTH, data, strobe)
          case.read(BUCKET_LENGTH)
@@ -216,7 +362,7 @@ index 2fa102f..813802b 100644
          case.write(addr, 0xFFFF_FFFF)
          case.read(addr)
      case.write(record_status_address(3), 0xFFFF_FFFF)
-@@ -977,7 +1021,7 @@ def case_registers(case):
+@@ -977,7 +1106,7 @@ def case_registers(case):
      case.read(record_status_address(0))
  
      case.comment("Unmapped addresses")
@@ -225,7 +371,7 @@ index 2fa102f..813802b 100644
                   0x0FFC, 0x2000, 0x8000, 0xFFFC):
          case.write(addr, 0xFFFF_FFFF)
          case.read(addr)
-@@ -1006,7 +1050,7 @@ def build(name):
+@@ -1006,7 +1135,7 @@ def build(name):
          return case, case.finish()
  
      # Trace the sums once with neutral limits, then pick the real ones
