@@ -1088,6 +1088,18 @@ word in the very next cycle, and the record reads are never closer than two
 simulation without delays. Timing sign-off, which times the memory's pins
 against the rising edge, is what guards this connection.
 
+Further draws of mutants against the release 1.1 bench (seeds 2 and 3 of
+the sign-off command) left three more that no test at the ports can see.
+The bank's ``last_bucket`` reset constant only marks monitor 8's first
+drain after a core reset as a first update, which copies a zero sum into a
+closed-window register that already holds zero. Bit 38 of the record's
+fixed-window bytes stuck at 0 is never 1, because a window holds at most
+32 x 65,535 x 8 x 255 bytes, below 2^32. Bank 6's memory clock inverted
+is the same case as the record sums memory above, since the bank forwards
+the word that it writes. The record read check of the ``reset_sys`` run
+needs reads that fall inside the writer's burst, and it fails, rather than
+passing, when the slave's latency no longer lets them.
+
 The bench drives ``clk_core_i`` and ``clk_axi_i`` with coincident edges,
 so the 20 ps allowance between the two clock pins is checked by timing
 alone, and the two-sample agreement of the timestamp is checked only as far
