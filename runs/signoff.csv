@@ -14,6 +14,21 @@ bwm-base,setup_slack_ns,0.028209
 bwm-base,synth_cells,57933
 bwm-base,timed_endpoints,51008
 bwm-base,wire_length_um,461575
+bwm-base-eco,bench_cycles,7287
+bwm-base-eco,bench_records_per_cycle,8
+bwm-base-eco,cell_area_um2,10569.2
+bwm-base-eco,core_area_um2,25110.4
+bwm-base-eco,die_area_um2,26087.8
+bwm-base-eco,excepted_endpoints,284
+bwm-base-eco,exceptions,12
+bwm-base-eco,hold_slack_ns,0.005492
+bwm-base-eco,max_delays_ns,0.9434
+bwm-base-eco,period_ns,0.9434
+bwm-base-eco,power_mw,97.9947
+bwm-base-eco,setup_slack_ns,0.028209
+bwm-base-eco,synth_cells,58283
+bwm-base-eco,timed_endpoints,51140
+bwm-base-eco,wire_length_um,464425
 bwm-narrow,bench_cycles,7287
 bwm-narrow,bench_records_per_cycle,8
 bwm-narrow,cell_area_um2,10541.7
@@ -29,3 +44,18 @@ bwm-narrow,setup_slack_ns,0.04567
 bwm-narrow,synth_cells,57933
 bwm-narrow,timed_endpoints,51008
 bwm-narrow,wire_length_um,470643
+bwm-narrow-eco,bench_cycles,7287
+bwm-narrow-eco,bench_records_per_cycle,8
+bwm-narrow-eco,cell_area_um2,10576.7
+bwm-narrow-eco,core_area_um2,23283.1
+bwm-narrow-eco,die_area_um2,24225.3
+bwm-narrow-eco,excepted_endpoints,284
+bwm-narrow-eco,exceptions,12
+bwm-narrow-eco,hold_slack_ns,0.003428
+bwm-narrow-eco,max_delays_ns,0.9434
+bwm-narrow-eco,period_ns,0.9434
+bwm-narrow-eco,power_mw,99.2992
+bwm-narrow-eco,setup_slack_ns,0.044725
+bwm-narrow-eco,synth_cells,58283
+bwm-narrow-eco,timed_endpoints,51140
+bwm-narrow-eco,wire_length_um,473875
