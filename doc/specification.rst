@@ -854,9 +854,10 @@ Each over-limit bit is taken off its flip-flop's path to the pin. Where the
 1.0 netlist has a buffered branch of the bit that does not lead to the pin,
 the new logic joins the branch nearest the register block. Otherwise a new
 buffer beside the flip-flop starts the branch. The pin path then gains at
-most that buffer's input and a short wire, about 1.5 fF, which costs the
-flip-flop to pin path about 10 ps of its 1.0 slack of +144 ps at the slow
-corner (base revision, runs/signoff/bwm-base_over_limit_output.txt).
+most that buffer's input and a short wire, about 1.5 fF. In the record run
+of both 1.1 revisions this cost the worst flip-flop to pin path 3.5 ps of
+its 1.0 slack at the slow corner (+144.2 to +140.7 ps in the base revision,
++140.5 to +137.2 ps in the narrow one).
 
 Clocks and scan
 ~~~~~~~~~~~~~~~
