@@ -15,3 +15,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 11_signoff_base,25ef82e,sign-off,28.2,0.0,5.7,0,0,13810.6,"SIGNOFF PASS, 28 checks; IR drop 0.98 %; power 98.0 mW; own checks pass; pin comparison with the narrow revision passes"
 12_release_base,3c7b4c5,sign-off,28.2,0.0,5.7,0,0,13810.6,"release 1.0: SIGNOFF PASS with the release bars, 29 checks incl. record; own checks and clock tree slew pass (57.9 ps worst of 75); DRC draws of seeds 2 and 3 pass, 126 of 276 windows"
 12_release_narrow,3c7b4c5,sign-off,45.7,0.0,3.4,0,0,13818.8,"release 1.0: SIGNOFF PASS with the release bars, 29 checks incl. record; own checks and clock tree slew pass (56.1 ps worst of 75); DRC draws pass, 120 of 264 windows; pin comparison passes"
+13_release_1_1_base,41508a0,sign-off,28.2,0.0,5.5,0,0,13846.3,"release 1.1: over-limit interrupt ECO on the routed 1.0 layout, 288 cells added, none moved, removed or resized, 389 nets rerouted; SIGNOFF PASS with the release bars, 30 checks incl. frozen and record; own checks, equivalence and pins against 1.0 pass"
+13_release_1_1_narrow,41508a0,sign-off,44.7,0.0,3.4,0,0,13853.8,"release 1.1: ECO as for base, 276 cells added, none moved, removed or resized, 405 nets rerouted; SIGNOFF PASS with the release bars, 30 checks; own checks, equivalence, pins against 1.0 and against the base 1.1 revision pass"
