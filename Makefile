@@ -20,6 +20,7 @@ include tools/eco.mk
 -include flow/flow.mk
 include checks/checks.mk
 include eco/eco.mk
+include fast/fast.mk
 
 .PHONY: synth equivalence-synth FORCE
 FORCE:

@@ -1,16 +1,8 @@
-# Loiblpass-BWM sign-off settings shared by every configuration
+# Loiblpass-BWM sign-off settings shared by every configuration; the modes and the budgets that follow the
+# core period stand in each release's own file
 
 # The AXI clock is the core clock divided by two outside, with aligned rising edges
 related_clocks = [["clk_core", "clk_axi"]]
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/bwm_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bwm_shift.sdc"]
 
 # Port drivers and loads
 [[timing.port]]
@@ -43,17 +35,6 @@ input_ns = [0.0, 5.0]
 name = "scan_out_o*"
 modes = ["shift"]
 output_ns = [0.0, 5.0]
-
-# Functional ports keep their budgets in shift
-[[timing.port]]
-name = "tap_*"
-modes = ["shift"]
-input_ns = [0.0, 0.6132]
-
-[[timing.port]]
-name = "over_limit_o*"
-modes = ["shift"]
-output_ns = [0.0, 0.6132]
 
 [[timing.port]]
 name = "s_axi_*"

@@ -1,4 +1,4 @@
-include = ["signoff/bwm.limits.toml", "signoff/bwm-$variant.outline.toml", "signoff/bwm-common.toml"]
+include = ["signoff/bwm.limits.toml", "signoff/bwm-$variant.outline.toml", "signoff/bwm-common.toml", "signoff/bwm-modes.toml"]
 name = "bwm-$variant"
 design = "design.json"
 
