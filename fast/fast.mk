@@ -5,10 +5,13 @@
 # land in build/bwm-fast.
 FAST_DIR := build/fast
 FAST_SOURCE := $(FAST_DIR)/src
-FAST_PATCHES := fast/rtl.patch fast/constraints.patch fast/flow.patch fast/design.patch
+FAST_PATCHES := fast/rtl.patch fast/constraints.patch fast/flow.patch fast/checks.patch fast/design.patch
 FAST_TREE := Makefile flow tools checks scripts constraints signoff eco fast
 FAST_TREE_FILES = $(shell find $(FAST_TREE) -type f -not -path '*/__pycache__/*')
-FAST_MAKE = $(MAKE) -C $(FAST_SOURCE) VARIANT=fast
+# The speed grade's netlist fills 56 % of the core after the tree, against 53 % in release 1.1. At the flow's
+# placement density of 0.62 the tap broadcast crowded the middle of the tiles (runs/14); 0.58 spreads it.
+FAST_DENSITY := 0.58
+FAST_MAKE = $(MAKE) -C $(FAST_SOURCE) VARIANT=fast PLACE_DENSITY=$(FAST_DENSITY)
 FAST_BUILD := build/bwm-fast
 
 .PHONY: fast-source fast-synth fast-place fast-layout fast-ci fast-ci-layout fast-signoff fast-pin-compare fast-stage
@@ -47,3 +50,66 @@ fast-place: fast-source
 
 fast-layout: fast-source
 	$(FAST_MAKE) gds handoff
+
+# Floorplan and scan targets on the speed grade's final layout, against the base outline
+.PHONY: fast-floorplan-check
+FAST_CHECK_DEF ?= $(FAST_BUILD)/final.def
+fast-floorplan-check:
+	python3 $(FAST_SOURCE)/checks/floorplan_check.py --def $(FAST_CHECK_DEF) --netlist $(FAST_BUILD)/synth.v \
+	    --pins $(FAST_SOURCE)/$(PIN_TABLE) --variant fast --flow-dir $(FAST_SOURCE)/flow
+
+# Every pin where the 1.1 base layout has it, shape for shape
+fast-pin-compare:
+	python3 scripts/pin_compare.py --same --labels 1.1,2.0 --base build/bwm-base-eco/final.def \
+	    --narrow $(FAST_BUILD)/final.def --output $(COMPARE_DIR)/fast
+
+# Whole sign-off of the speed grade: its layout and views, equivalence of the final netlist with its RTL, the
+# own checks on its final layout, the sign-off command beside two more DRC draws, the excerpts, and the pins
+# against the 1.1 base layout (which eco-signoff-variant builds)
+FAST_SDC_FUNC := $(FAST_SOURCE)/constraints/bwm_func.sdc
+fast-signoff: fast-source
+	$(FAST_MAKE) gds handoff
+	status=0; \
+	$(FAST_MAKE) -k equivalence-final own-checks check-clock-slew CHECK_STAGE=6_final || status=1; \
+	$(MAKE) -k fast-floorplan-check || status=1; \
+	$(MAKE) -k -j 3 signoff-checks VARIANT=fast SIGNOFF_CONFIG=signoff/bwm-fast.toml SIGNOFF_VARIANT=fast || status=1; \
+	PORT_SDC=$(FAST_SDC_FUNC) $(MAKE) signoff-excerpts VARIANT=fast || status=1; \
+	$(MAKE) fast-pin-compare || status=1; \
+	exit $$status
+
+# Continuous integration of the speed grade: lock, design, bench, coverage and mutants of its RTL, then its
+# flow through placement with the placement checks
+fast-ci: fast-source
+	signoff run signoff/bwm-fast.toml -D variant=fast --only lock,design,bench,coverage,mutants --out build/signoff/ci-fast
+	$(FAST_MAKE) place
+	$(FAST_MAKE) place-check
+	$(FAST_MAKE) equivalence-place
+	$(MAKE) fast-early-check
+	$(MAKE) fast-floorplan-check FAST_CHECK_DEF=$(FAST_BUILD)/3_place.def
+
+# Constraints and taps of the speed grade's placed layout, by the sign-off command
+.PHONY: fast-early-check
+fast-early-check:
+	signoff run signoff/bwm-fast.toml -D variant=fast --early $(FAST_BUILD)/3_place.def --out build/signoff/early-fast
+
+# Setup paths of a stage by unit, with counts of failing endpoints, and the hold checks behind named hold
+# buffers; in the copy: make fast-stage STAGE=path-units PATH_STAGE=4_cts
+.PHONY: path-units hold-cause
+PATH_STAGE ?= 3_place
+PATH_SLACK_MAX ?= 60
+PATH_DIR = $(BUILD)/reports/paths
+path-units:
+	mkdir -p $(PATH_DIR)
+	PATH_DATABASE=$(BUILD)/$(PATH_STAGE).odb PATH_SPEF=$(wildcard $(BUILD)/$(PATH_STAGE).spef) PATH_SDC=$(SDC_FUNC) \
+	    PATH_SLACK_MAX=$(PATH_SLACK_MAX) \
+	    PATH_PROPAGATED=$(if $(filter 3_place,$(PATH_STAGE)),0,1) PATH_TABLE=$(PATH_DIR)/$(PATH_STAGE).tsv \
+	    $(PNR) scripts/path_units.tcl > $(PATH_DIR)/$(PATH_STAGE).log 2>&1 || { tail $(PATH_DIR)/$(PATH_STAGE).log; exit 1; }
+	python3 scripts/path_units.py $(PATH_DIR)/$(PATH_STAGE).tsv --period $(shell awk '/^set core_period/ {print $$3}' $(SDC_FUNC)) \
+	    | tee $(PATH_DIR)/$(PATH_STAGE).rpt
+
+HOLD_BUFFERS ?=
+hold-cause:
+	mkdir -p $(PATH_DIR)
+	HOLD_DATABASE=$(BUILD)/$(PATH_STAGE).odb HOLD_SPEF=$(wildcard $(BUILD)/$(PATH_STAGE).spef) HOLD_SDC=$(SDC_FUNC) \
+	    HOLD_BUFFERS="$(HOLD_BUFFERS)" $(PNR) scripts/hold_cause.tcl > $(PATH_DIR)/hold_cause_$(PATH_STAGE).rpt 2>&1
+	grep -A3 "^hold cause\|^Startpoint\|slack" $(PATH_DIR)/hold_cause_$(PATH_STAGE).rpt | grep -v "^--" | head -60

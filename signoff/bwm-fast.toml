@@ -2,6 +2,10 @@ include = ["signoff/bwm-fast.limits.toml", "signoff/bwm-base.outline.toml", "sig
 name = "bwm-fast"
 design = "build/fast/design.json"
 
+# The build names the speed grade as a variant of its own
+[vars]
+variant = "fast"
+
 # Release 2.0, the 1.2 GHz speed grade: the copy of the 1.1 sources with the speed grade's patches (fast/),
 # and its layout in the base outline
 [files]
