@@ -6,7 +6,7 @@
 FAST_DIR := build/fast
 FAST_SOURCE := $(FAST_DIR)/src
 FAST_PATCHES := fast/rtl.patch fast/constraints.patch fast/flow.patch fast/checks.patch fast/design.patch
-FAST_TREE := Makefile flow tools checks scripts constraints signoff eco fast
+FAST_TREE := Makefile flow tools checks scripts constraints signoff eco
 FAST_TREE_FILES = $(shell find $(FAST_TREE) -type f -not -path '*/__pycache__/*')
 # The speed grade's netlist fills 56 % of the core after the tree, against 53 % in release 1.1. At the flow's
 # placement density of 0.62 the tap broadcast crowded the middle of the tiles (runs/14); 0.58 spreads it.
@@ -91,25 +91,3 @@ fast-ci: fast-source
 .PHONY: fast-early-check
 fast-early-check:
 	signoff run signoff/bwm-fast.toml -D variant=fast --early $(FAST_BUILD)/3_place.def --out build/signoff/early-fast
-
-# Setup paths of a stage by unit, with counts of failing endpoints, and the hold checks behind named hold
-# buffers; in the copy: make fast-stage STAGE=path-units PATH_STAGE=4_cts
-.PHONY: path-units hold-cause
-PATH_STAGE ?= 3_place
-PATH_SLACK_MAX ?= 60
-PATH_DIR = $(BUILD)/reports/paths
-path-units:
-	mkdir -p $(PATH_DIR)
-	PATH_DATABASE=$(BUILD)/$(PATH_STAGE).odb PATH_SPEF=$(wildcard $(BUILD)/$(PATH_STAGE).spef) PATH_SDC=$(SDC_FUNC) \
-	    PATH_SLACK_MAX=$(PATH_SLACK_MAX) \
-	    PATH_PROPAGATED=$(if $(filter 3_place,$(PATH_STAGE)),0,1) PATH_TABLE=$(PATH_DIR)/$(PATH_STAGE).tsv \
-	    $(PNR) scripts/path_units.tcl > $(PATH_DIR)/$(PATH_STAGE).log 2>&1 || { tail $(PATH_DIR)/$(PATH_STAGE).log; exit 1; }
-	python3 scripts/path_units.py $(PATH_DIR)/$(PATH_STAGE).tsv --period $(shell awk '/^set core_period/ {print $$3}' $(SDC_FUNC)) \
-	    | tee $(PATH_DIR)/$(PATH_STAGE).rpt
-
-HOLD_BUFFERS ?=
-hold-cause:
-	mkdir -p $(PATH_DIR)
-	HOLD_DATABASE=$(BUILD)/$(PATH_STAGE).odb HOLD_SPEF=$(wildcard $(BUILD)/$(PATH_STAGE).spef) HOLD_SDC=$(SDC_FUNC) \
-	    HOLD_BUFFERS="$(HOLD_BUFFERS)" $(PNR) scripts/hold_cause.tcl > $(PATH_DIR)/hold_cause_$(PATH_STAGE).rpt 2>&1
-	grep -A3 "^hold cause\|^Startpoint\|slack" $(PATH_DIR)/hold_cause_$(PATH_STAGE).rpt | grep -v "^--" | head -60

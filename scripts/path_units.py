@@ -34,6 +34,8 @@ def unit(name):
     for token in tokens:
         if token in UNITS:
             found = UNITS[token]
+    if found == "tile" and "gen_monitor" in tokens:
+        found = "monitor registers"
     return found
 
 
@@ -57,12 +59,12 @@ def main():
     near = 0.05 * arguments.period
     print(f"{len(rows)} endpoints listed; failing below 0 ps, near within 5 % of the period ({near:.1f} ps)")
     print()
-    print(f"{'start unit':<16} {'end unit':<16} {'failing':>7} {'near':>5} {'listed':>6} {'worst ps':>9} {'hold bufs':>9}")
+    print(f"{'start unit':<18} {'end unit':<18} {'failing':>7} {'near':>5} {'listed':>6} {'worst ps':>9} {'hold bufs':>9}")
     for key, paths in sorted(groups.items(), key=lambda item: min(row["slack"] for row in item[1])):
         failing = sum(row["slack"] < 0 for row in paths)
         close = sum(0 <= row["slack"] < near for row in paths)
         worst = min(paths, key=lambda row: row["slack"])
-        print(f"{key[0]:<16} {key[1]:<16} {failing:>7} {close:>5} {len(paths):>6} {worst['slack']:>9.1f} "
+        print(f"{key[0]:<18} {key[1]:<18} {failing:>7} {close:>5} {len(paths):>6} {worst['slack']:>9.1f} "
               f"{worst['hold_buffers']:>9}")
     print()
     print("Worst paths:")

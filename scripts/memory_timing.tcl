@@ -1,0 +1,70 @@
+# Memory clock offsets and the paths into and out of the memories, at one corner (MEMORY_CORNER slow or fast)
+
+set corner $::env(MEMORY_CORNER)
+set flow_corners [dict create slow {slow SS} fast {fast FF}]
+set flow_corners [dict get $flow_corners $corner]
+set flow_dir [file normalize [file dirname [info script]]/../flow]
+source $flow_dir/libraries.tcl
+read_db $::env(MEMORY_DATABASE)
+read_spef $::env(MEMORY_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(MEMORY_SDC)
+foreach clock [all_clocks] {
+    set_propagated_clock $clock
+}
+set block [ord::get_db_block]
+
+# Clock arrival at the memory clock pins against the mean of the core clock's registers
+set register_sum 0.0
+set registers 0
+foreach pin [all_registers -clock clk_core -clock_pins] {
+    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set register_sum [expr {$register_sum + [get_property $pin arrival_max_rise]}]
+    incr registers
+}
+set mean [expr {$register_sum / $registers}]
+set offsets {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+        set pin [sta::db_to_sta_pin $iterm]
+        lappend offsets [expr {[get_property $pin arrival_max_rise] - $mean}]
+    }
+}
+set offsets [lsort -real $offsets]
+puts [format "memory timing %s: %d memory clock pins from %.1f to %.1f ps against the mean of %d registers (%.1f ps)" \
+    $corner [llength $offsets] [expr {[lindex $offsets 0]}] [expr {[lindex $offsets end]}] $registers [expr {$mean}]]
+
+# Worst setup and hold into each kind of memory input, and from the memory outputs
+foreach {label pattern} {
+    "bank read address" gen_tile*u_macro/raddr_in* "bank write address" gen_tile*u_macro/waddr_in*
+    "bank write data" gen_tile*u_macro/wdata_in* "record address" u_records*u_macro/addr_in*
+    "record write data" u_records*u_macro/wd_in* "record enables" {u_records*u_macro/ce_in u_records*u_macro/we_in}
+} {
+    set pins [get_pins $pattern]
+    set setup [get_property [lindex [find_timing_paths -path_delay max -to $pins] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -path_delay min -to $pins] 0] slack]
+    puts [format "memory timing %s: into %-18s setup %7.1f ps, hold %7.1f ps" $corner $label [expr {$setup}] [expr {$hold}]]
+}
+foreach {label pattern} {"bank read data" gen_tile*u_macro/rdata_out* "record read data" u_records*u_macro/rd_out*} {
+    set pins [get_pins $pattern]
+    set setup [get_property [lindex [find_timing_paths -path_delay max -through $pins] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -path_delay min -through $pins] 0] slack]
+    puts [format "memory timing %s: from %-18s setup %7.1f ps, hold %7.1f ps" $corner $label [expr {$setup}] [expr {$hold}]]
+}
+
+# Hold buffers, and those that drive a memory input
+set holds 0
+set at_memory 0
+foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    incr holds
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            incr at_memory
+            break
+        }
+    }
+}
+puts "memory timing $corner: $holds hold buffers, $at_memory of them at memory inputs"
