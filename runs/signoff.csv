@@ -29,6 +29,21 @@ bwm-base-eco,setup_slack_ns,0.028209
 bwm-base-eco,synth_cells,58283
 bwm-base-eco,timed_endpoints,51140
 bwm-base-eco,wire_length_um,464425
+bwm-fast,bench_cycles,7315
+bwm-fast,bench_records_per_cycle,8
+bwm-fast,cell_area_um2,10605.6
+bwm-fast,core_area_um2,25110.4
+bwm-fast,die_area_um2,26087.8
+bwm-fast,excepted_endpoints,284
+bwm-fast,exceptions,12
+bwm-fast,hold_slack_ns,0.005798
+bwm-fast,max_delays_ns,0.8333
+bwm-fast,period_ns,0.8333
+bwm-fast,power_mw,108.889
+bwm-fast,setup_slack_ns,0.033205
+bwm-fast,synth_cells,58691
+bwm-fast,timed_endpoints,51140
+bwm-fast,wire_length_um,492477
 bwm-narrow,bench_cycles,7287
 bwm-narrow,bench_records_per_cycle,8
 bwm-narrow,cell_area_um2,10541.7
