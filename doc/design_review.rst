@@ -5,7 +5,8 @@ The block's plan was reviewed against the specification's requirements by
 working concrete cases through it, and the table keeps each finding that
 held (R rows from the first reading, S rows from a second, T rows from the
 review of the signed-off layouts before release 1.0, U rows from the review
-of the release 1.1 plan, the over-limit interrupt ECO).
+of the release 1.1 plan, the over-limit interrupt ECO, and V rows from the
+review of the release 2.0 plan, the 1.2 GHz speed grade).
 
 .. list-table::
    :header-rows: 1
@@ -208,3 +209,84 @@ of the release 1.1 plan, the over-limit interrupt ECO).
        ``MINOR``. The order stays, so that release 1.1 only adds ones to the
        1.0 read data and the ECO removes no term of it.
      - ``registers`` run reads 0x4257_1110
+   * - V1
+     - Feeding the memory clock pins earlier takes setup from every path into
+       a memory. The write data is driven through the forward select and the
+       44-bit add from registers on the leaves, and the offset grows at the
+       slow corner.
+     - high
+     - The read and write clock pins of each memory move together, so the
+       loop through the memory keeps its budget. The offset was measured at
+       both corners: 72 to 143 ps at the slow corner and 37 to 82 ps at the
+       fast corner before the registers' mean.
+     - ``make memory-timing`` on the final layout: write data setup +64.3 ps
+       at the slow corner (release 1.1: +24.0 ps), addresses +384 ps or more
+       (runs/14)
+   * - V2
+     - Memory read data leaves earlier by the same offset, and short paths
+       run from it to registers (``read_word[20]`` into ``written_word[20]``,
+       the stamp read data into its latch register).
+     - high
+     - Measured: the memories' clock-to-output at the fast corner keeps
+       every path out of them far from a hold miss.
+     - ``make memory-timing``: hold from bank read data +154.3 ps and from
+       record read data +103.1 ps at the fast corner; 4,696 hold buffers in
+       all against 5,433 in release 1.1 (runs/14)
+   * - V3
+     - The memory clock buffers join nets above the leaves after the tree is
+       built, so the tree builder never sees their load. No clock
+       transition, latency or port register figure was given.
+     - high
+     - The final layout is measured against the transition limit at every
+       clock tree pin and the port registers against the mean.
+     - ``make check-clock-slew`` at three corners in both modes and the
+       sign-off clocks check on the final layout (runs/15)
+   * - V4
+     - The plan named the hold check behind the tap input's hold buffers but
+       gave no fix, and the tap input has 263.7 ps inside the block.
+     - high
+     - Each tap's valid flip-flop is fed from the port by a buffer of its
+       own, so its hold buffers stay off the clock gate's enable. A first
+       try, a branch behind the port buffer, left the hold buffers ahead of
+       the port buffer (runs/14).
+     - worst tap input path of the sign-off run with no hold buffer
+       (runs/signoff/bwm-fast_tap_input.txt)
+   * - V5
+     - The tap input and over-limit output delays fall from 613.2 to 541.6
+       ps, 65 % of the new period. That is a change the top level sees.
+     - high
+     - The delays are those of the locked limits of the speed grade
+       (signoff/bwm-fast.limits.toml). The integration guide lists them among
+       what differs from release 1.1.
+     - sign-off's constraint and port checks on the speed grade, and
+       doc/integration.rst section Release 2.0
+   * - V6
+     - The outline is kept for a new netlist, while the floorplan check
+       holds the use to 51 % within 0.25 points, and the first congestion
+       fix only added router rounds.
+     - high
+     - The check takes the fixed outline for the speed grade and still
+       judges the use, which is 51.2 % for the speed grade's netlist. The
+       congestion was traced to M4 in the middle of the tiles and met with
+       placement density and the routing reserve (specification, section
+       Speed grade).
+     - ``make fast-floorplan-check`` on the final layout, no global route
+       overflow and no router violations (runs/14, runs/15)
+   * - V7
+     - The case for no RTL change rested on ideal-clock placement, and
+       the first full flows stopped at global route.
+     - high
+     - The case now rests on the routed layout.
+     - sign-off setup and hold at both corners on the final layout
+       (runs/15)
+   * - V8
+     - ``BLOCK_ID`` reads release 1.1 on the 2.0 part.
+     - low
+     - Intended and stated: the speed grade implements revision 1.1, and
+       the top level tells the parts apart.
+     - ``registers`` run of the locked bench at 833.3 ps reads 0x4257_1110
+   * - V9
+     - The plan's source list left out files of fast/.
+     - low
+     - The specification's table lists every file of fast/.
+     - specification, section Speed grade (release 2.0), Sources

@@ -276,6 +276,58 @@ timing can differ a little from 1.0 where the ECO rerouted a net, as on the
 over-limit bits, which the new status register also reads. Use the views of
 the release that you integrate.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz speed grade of release 1.1 for the SoC's faster
+part. It has the base revision's outline, every pin where the 1.1 base
+layout has it (pin shapes included), and the function, registers and cycle
+behaviour of release 1.1, so you can place it where the 1.1 base revision
+stands. ``BLOCK_ID`` reads 0x4257_1110 on both parts: you tell them apart
+by the part, not by the register. There is no narrow revision of 2.0.
+
+Drive ``clk_core_i`` at 833.3 ps and ``clk_axi_i`` at 1,666.6 ps, divided
+by two from the core clock with aligned rising edges, within 20 ps of each
+other at every corner as before. ``clk_sys_i`` stays at 10 ns. The tap
+inputs and the over-limit outputs are budgeted at 65 % of the new period
+outside the block (541.6 ps, against 613.2 ps in release 1.1), so the
+fabric's last stage and the regulators get 71.6 ps less than with release
+1.1. The AXI4-Lite ports and ``irq_o`` keep 850 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - View
+     - Target
+     - Where it lands
+   * - patched sources
+     - ``make fast-source``
+     - ``build/fast/src/``, the project with the 1.1 and 2.0 patches, and
+       ``build/fast/design.json``
+   * - layout and views
+     - ``make fast-layout``
+     - ``build/bwm-fast/final.def``, ``final.gds``, ``6_final.spef`` and
+       ``handoff/``, with the same files as release 1.1 and the SDC at
+       833.3 ps
+   * - one stage of the flow
+     - ``make fast-stage STAGE=<stage>``
+     - ``build/bwm-fast/``
+   * - sign-off with the own checks, the equivalence of the final netlist,
+       DRC draws and excerpts
+     - ``make fast-signoff``
+     - ``build/signoff/bwm-fast/`` and ``runs/signoff/bwm-fast_*.txt``
+   * - pins against the 1.1 base layout
+     - ``make fast-pin-compare``
+     - ``build/handoff_compare/fast/``: every pin shape, supply pins
+       included, must be unchanged
+
+What differs for you is the timing model and the power. Use the speed
+grade's own Liberty models and SDC, which time the ports at 833.3 ps. The
+memories take their clock edge earlier than the registers in this release
+(doc/specification.rst, section Clocking of the speed grade), which changes
+no port timing, since no port path starts or ends at a memory.
+
 Estimates
 ---------
 

@@ -958,6 +958,151 @@ function changes, and it can't keep the base layers or the wires, because
 new cells are placed and new and touched nets are routed. Filler cells
 are removed where new cells go and placed again after them.
 
+Speed grade (release 2.0)
+-------------------------
+
+Release 2.0 runs the release 1.1 block at 1.2 GHz for the SoC's faster
+part. The function, the registers and the cycle behaviour at every port are
+those of release 1.1, so doc/interface.rst holds unchanged apart from the
+clock periods, and ``BLOCK_ID`` reads 0x4257_1110 as in release 1.1: the
+speed grade is a different implementation of the same revision, and the top
+level tells the two parts apart by their own identity, not by this
+register. The layout keeps the base outline and puts every pin where the
+1.1 base layout has it, so the top level can take it in place of 1.1. The
+narrow outline is not part of this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - ``clk_core_i`` period
+     - 943.4 ps
+     - 833.3 ps
+   * - ``clk_axi_i`` period
+     - 1,886.8 ps
+     - 1,666.6 ps
+   * - tap input and over-limit output delay (65 %)
+     - 613.2 ps
+     - 541.6 ps
+   * - AXI4-Lite and ``irq_o`` delay
+     - 850 ps
+     - 850 ps
+   * - tap pin to capture flip-flop
+     - 302 ps, less setup and offset
+     - 833.3 - 541.6 - 28 = 263.7 ps, less setup and offset
+   * - between ``clk_core`` and ``clk_axi``
+     - 895 ps
+     - 833.3 - 28 - 20 = 785 ps
+   * - bank loop
+     - 620 ps
+     - 833.3 - 28 - 240 - 55 = 510 ps
+
+The limits are those of signoff/bwm-fast.limits.toml. The shift mode keeps
+the functional tap and over-limit budgets, at 541.6 ps.
+
+Sources
+~~~~~~~
+
+The speed grade is built from a copy of the project in which make applies
+the 1.1 patches of eco/ and then those of fast/, as for release 1.1, so
+that rtl/, eco/ and the flow of releases 1.0 and 1.1 stay as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Change
+   * - fast/rtl.patch
+     - none (empty); see below
+   * - fast/constraints.patch
+     - core period 833.3 ps in both modes; every budget that follows the
+       period follows it
+   * - fast/flow.patch
+     - the base outline as a fixed size, the memory clock pins and the tap
+       valid branches (section Clocking of the speed grade), the routing
+       reserve of the global route
+   * - fast/checks.patch
+     - the floorplan check takes the fixed outline
+   * - fast/design.patch
+     - the design description's clocks at the new periods
+   * - fast/fast.mk, fast/design_json.py
+     - the copy, its build and its sign-off
+
+RTL
+~~~
+
+The 1.1 RTL synthesized at 833.3 ps and placed in the base outline, with
+scan flip-flops, clock gates, 5 % OCV and 28 ps of uncertainty, has +7.8 ps
+of setup slack at the slow corner, so placed timing is within 5 % of the
+period and no path calls for an RTL change (runs/14_speed_grade.rst). The
+1.0 netlist's +28.2 ps at 943.4 ps does not carry over, because synthesis
+at the shorter period maps the adders and comparators for it. The bank's
+select and 44-bit add took 520 ps in the 1.0 netlist, and the bank loop is
+no longer among the paths within 60 ps of failing.
+
+One RTL change was tried and dropped. The filters' address compares were
+written as balanced trees, because synthesis had mapped them to ripple
+chains of 13 gates, the longest paths at global route. Placed slack rose to
++32.1 ps, but the netlist grew by 5,800 cells and global routing overflowed
+on four and five gcell edges, so the compares stay as in release 1.1.
+
+Clocking of the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock trees are built as in release 1.1 with two changes, each against a
+hold check that put hold buffers on a setup-critical path.
+
+The memory clock pins are fed from the clock net three levels above their
+nearest leaf, each through a buffer of its own at the pin. In release 1.1
+they hung one level lower, at the registers' latency, and the memories' 50
+ps hold time then asked for hold buffers on about 250 memory inputs. Two of
+them stood on the bank loop's write data (``hold6765`` and ``hold6766``,
+72 ps at the slow corner), for the hold check at ``wdata_in[17]`` of bank 0
+on the forward path from ``written_word[17]``, with the write clock 22 ps
+after that register's clock at the fast corner. Fed higher, each memory
+takes its edge 37 to 82 ps before the mean register arrival at the fast
+corner (72 to 143 ps at the slow corner). Three hold buffers are left on
+memory inputs in the final layout, against 227 in release 1.1. The
+memory's read and write clock pins move together, so the loop through the
+memory keeps its budget. The address inputs had over 400 ps of setup slack,
+and the read data leaves as much earlier. The paths out of the memories
+start with the memories' own clock-to-output, so they keep over 100 ps of
+hold slack at the fast corner.
+
+Each tap's valid flip-flop (``u_capture.cap_valid_o``) gets a buffer of its
+own at the port, beside the port buffer that feeds the capture clock gate's
+enable. The flip-flop's hold check, with a minimum input delay of 0 and its
+clock about 23 ps after the register that the input delay counts from,
+asked for hold buffers, and in release 1.1 they stood ahead of the shared
+port buffer (``hold7885`` and ``hold7886``, 61 ps), so they also delayed the
+gate's enable. The gate's own hold check had 79 ps to spare. With a branch
+of its own the flip-flop's hold buffers stay on that branch.
+
+Floorplan and routing of the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan is built as for release 1.1 in the fixed base outline of 415
+rows of 4,150 sites, and the macros and fences follow from the netlist in
+the same way. The final layout fills 55.7 % of the core, about as much as
+release 1.1 (55.5 %). At the shorter period, though, repair buffers the tap
+broadcast more, and its trunks and buffers crowd the middle of the tiles.
+At the flow's placement density of 0.62 global routing ended with one to
+five gcell edges a track over the reserve, all on M4, each with free tracks
+left. The speed grade places at a density of 0.58 and keeps a
+routing reserve of 15 % on every layer and 10 % on M4 in the global route.
+The detailed route ends with no violations.
+
+What the top level sees
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The pins, outline, function and cycle behaviour are those of the 1.1 base
+layout. The timing model, the clock latency and the power differ
+(doc/integration.rst, section Release 2.0).
+
 Verification
 ------------
 

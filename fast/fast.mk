@@ -8,8 +8,8 @@ FAST_SOURCE := $(FAST_DIR)/src
 FAST_PATCHES := fast/rtl.patch fast/constraints.patch fast/flow.patch fast/checks.patch fast/design.patch
 FAST_TREE := Makefile flow tools checks scripts constraints signoff eco
 FAST_TREE_FILES = $(shell find $(FAST_TREE) -type f -not -path '*/__pycache__/*')
-# The speed grade's netlist fills 56 % of the core after the tree, against 53 % in release 1.1. At the flow's
-# placement density of 0.62 the tap broadcast crowded the middle of the tiles (runs/14); 0.58 spreads it.
+# At the flow's placement density of 0.62 the tap broadcast and its repair buffers crowded the middle of the
+# tiles (runs/14); 0.58 spreads them.
 FAST_DENSITY := 0.58
 FAST_MAKE = $(MAKE) -C $(FAST_SOURCE) VARIANT=fast PLACE_DENSITY=$(FAST_DENSITY)
 FAST_BUILD := build/bwm-fast

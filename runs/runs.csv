@@ -17,3 +17,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 12_release_narrow,3c7b4c5,sign-off,45.7,0.0,3.4,0,0,13818.8,"release 1.0: SIGNOFF PASS with the release bars, 29 checks incl. record; own checks and clock tree slew pass (56.1 ps worst of 75); DRC draws pass, 120 of 264 windows; pin comparison passes"
 13_release_1_1_base,41508a0,sign-off,28.2,0.0,5.5,0,0,13846.3,"release 1.1: over-limit interrupt ECO on the routed 1.0 layout, 288 cells added, none moved, removed or resized, 389 nets rerouted; SIGNOFF PASS with the release bars, 30 checks incl. frozen and record; own checks, equivalence and pins against 1.0 pass"
 13_release_1_1_narrow,41508a0,sign-off,44.7,0.0,3.4,0,0,13853.8,"release 1.1: ECO as for base, 276 cells added, none moved, removed or resized, 405 nets rerouted; SIGNOFF PASS with the release bars, 30 checks; own checks, equivalence, pins against 1.0 and against the base 1.1 revision pass"
+14_speed_grade_trial,a6d001e,placement,7.8,0.0,-14.9,0,,10003.7,"release 2.0 trial: 1.1 RTL at 833.3 ps in the base outline, 63,574 cells; +25.9 ps after the tree; global route one edge over the reserve, stopped"
+14_speed_grade_v3,adbb8b8,final,31.6,0.0,6.0,0,0,10605.6,"release 2.0: memory clock pins three levels above their leaf, tap valid branches at the port, density 0.58, routing reserve 15 % (M4 10 %); the flow's own figures"
