@@ -1250,3 +1250,11 @@ The bench drives ``clk_core_i`` and ``clk_axi_i`` with coincident edges,
 so the 20 ps allowance between the two clock pins is checked by timing
 alone, and the two-sample agreement of the timestamp is checked only as far
 as a simulation without metastability can show it.
+
+The speed grade's bench is the locked release 1.1 bench at 833.3 ps. Its
+tightest paths are the tap inputs into the capture clock gates and the tap
+broadcast into the filters' address compares, which stay ripple chains.
+The capture data flip-flops keep four or five hold buffers on their port
+paths, with 40 ps or more of setup slack. The global route of the speed
+grade keeps a smaller reserve (15 %, 10 % on M4) than that of releases 1.0
+and 1.1 (20 %), so an ECO on it has less room to route.
