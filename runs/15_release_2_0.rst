@@ -106,3 +106,53 @@ CI
 seconds: lock, design, bench, coverage and mutants of the speed grade, then
 placement, the placement check, the equivalence of the placed netlist, the
 early constraint check and the floorplan check.
+
+Release run
+-----------
+
+``make signoff`` ran once at commit 6917083 in a clean checkout with an
+empty build folder and the Makefile's thread counts (8 for the layout
+stages, 7 for each sign-off run, 3 for each further DRC draw beside it). It
+rebuilt both 1.0 revisions, ran the 1.1 ECO on each, built the speed grade
+in its patched copy, and signed off all five configurations with the
+release bars and the record comparison. It ended with exit status 0 after
+2 hours 30 minutes (9,024 s), with CI running beside it at the lowest
+priority::
+
+   SIGNOFF PASS bwm-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bwm-narrow: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   pin comparison PASS: 764 pins, 0 of 5 rules broken
+   SIGNOFF PASS bwm-base-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   pin comparison PASS: 764 pins, 0 of 5 rules broken
+   SIGNOFF PASS bwm-narrow-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   pin comparison PASS: 764 pins, 0 of 5 rules broken
+   pin comparison PASS: 764 pins, 0 of 5 rules broken
+   SIGNOFF PASS bwm-fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   pin comparison PASS: 764 pins, 0 of 5 rules broken
+
+The record check passed 17 of 17 items in every configuration. The final
+DEFs of the four 1.0 and 1.1 layouts are those of releases 1.0 and 1.1 file
+for file, and that of the speed grade is the record run's. The own checks
+passed on all five final layouts, with the speed grade's figures of the
+record run: 16 chains of 758 to 778 flip-flops, every chain shifting, the
+four-state reset, SLVT 7.0 %, the clock tree slew (worst 57.6 ps), the
+floorplan check and the equivalence of the final netlist with its RTL
+(EQUIVALENT). The DRC draws took the same 130 windows. The last pin
+comparison is the speed grade against the 1.1 base layout, every pin shape.
+
+The sign-off excerpts of all five configurations in ``runs/signoff/`` now
+come from this run. The clock tree slew tables, DRC draws and pin
+comparisons of releases 1.0 and 1.1 there keep the headers of their own
+release runs, since this run gave them again line for line.
+
+CI ran at commit 6917083 from a clean checkout with an empty HOME, at the
+lowest priority beside the release run, and passed in 34 minutes.
+
+Not checked
+-----------
+
+DRC is judged on sampled windows, 130 of 276 for the speed grade. The
+memories' timing views are typical only, so every figure on their pins,
+their power and the IR drop are estimates, as in releases 1.0 and 1.1. The
+speed grade's hand-off views were written but not read back into a timing
+run at the top level.

@@ -19,3 +19,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 13_release_1_1_narrow,41508a0,sign-off,44.7,0.0,3.4,0,0,13853.8,"release 1.1: ECO as for base, 276 cells added, none moved, removed or resized, 405 nets rerouted; SIGNOFF PASS with the release bars, 30 checks; own checks, equivalence, pins against 1.0 and against the base 1.1 revision pass"
 14_speed_grade_trial,a6d001e,placement,7.8,0.0,-14.9,0,,10003.7,"release 2.0 trial: 1.1 RTL at 833.3 ps in the base outline, 63,574 cells; +25.9 ps after the tree; global route one edge over the reserve, stopped"
 14_speed_grade_v3,adbb8b8,final,31.6,0.0,6.0,0,0,10605.6,"release 2.0: memory clock pins three levels above their leaf, tap valid branches at the port, density 0.58, routing reserve 15 % (M4 10 %); the flow's own figures"
+15_release_2_0,6917083,sign-off,33.2,0.0,5.8,0,0,13882.7,"release 2.0: the 1.2 GHz speed grade of 1.1 in the base outline, every pin as in 1.1 base; SIGNOFF PASS with the release bars, 29 checks incl. record; own checks, equivalence, clock tree slew (57.6 ps worst of 75) and DRC draws of seeds 2 and 3 (130 of 276 windows) pass; 108.9 mW, IR 1.09 %"
