@@ -324,6 +324,17 @@ fabric's last stage and the regulators get 71.6 ps less than with release
 
 What differs for you is the timing model and the power. Use the speed
 grade's own Liberty models and SDC, which time the ports at 833.3 ps. The
+mean clock latency of the core clock's registers is 281.4 ps at the slow
+corner (260.2 ps in the base revision of releases 1.0 and 1.1). The workload run draws 108.9
+mW at the typical corner against 98.0 mW for the 1.1 base revision, for
+about the same energy per record, and the static IR drop inside the block
+is 1.09 % against 0.98 % (runs/15_release_2_0.rst).
+
+The requirements give the tap and over-limit delays as both 613 ps and 65 %
+of the period, which agree only at 943.4 ps. The speed grade's limits take
+65 % (541.6 ps). If your fabric needs the full 613 ps at 1.2 GHz, the tap
+input paths of this layout would miss by about 38 ps, so confirm the
+budget before you integrate. The
 memories take their clock edge earlier than the registers in this release
 (doc/specification.rst, section Clocking of the speed grade), which changes
 no port timing, since no port path starts or ends at a memory.
