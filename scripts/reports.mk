@@ -33,3 +33,14 @@ memory-timing:
 	        || { tail $(PATH_DIR)/memory_timing_$$corner.log; exit 1; }; \
 	    grep "^memory timing" $(PATH_DIR)/memory_timing_$$corner.log; \
 	done | tee $(PATH_DIR)/memory_timing.rpt
+
+# Capture stage clocking, tap input slack and hold buffers by unit, for a stage with parasitics
+.PHONY: capture-timing
+capture-timing:
+	mkdir -p $(PATH_DIR)
+	for corner in slow fast; do \
+	    CAPTURE_CORNER=$$corner CAPTURE_DATABASE=$(BUILD)/$(PATH_STAGE).odb CAPTURE_SPEF=$(BUILD)/$(PATH_STAGE).spef \
+	    CAPTURE_SDC=$(SDC_FUNC) $(PNR) scripts/capture_timing.tcl > $(PATH_DIR)/capture_timing_$$corner.log 2>&1 \
+	        || { tail $(PATH_DIR)/capture_timing_$$corner.log; exit 1; }; \
+	    grep "^capture timing" $(PATH_DIR)/capture_timing_$$corner.log; \
+	done | tee $(PATH_DIR)/capture_timing.rpt
