@@ -21,6 +21,7 @@ include tools/eco.mk
 include checks/checks.mk
 include eco/eco.mk
 -include fast/fast.mk
+-include fast-narrow/fast-narrow.mk
 include scripts/reports.mk
 
 .PHONY: synth equivalence-synth FORCE
@@ -67,14 +68,16 @@ early-check: $(BUILD)/3_place.odb
 	signoff run signoff/bwm.toml -D variant=$(VARIANT) --early $(BUILD)/3_place.def --out build/signoff/early-$(VARIANT)
 
 # Continuous integration: the model's tests, the function checks of release 1.0 and of the patched release 1.1,
-# the function checks and placement of the 2.0 speed grade, both 1.0 variants through placement with their
-# checks, the pins of the two placed layouts side by side, and the own checks on the base's placed layout
+# the function checks and placement of the 2.0 speed grade, the lock, design and placement of the narrow speed
+# grade, both 1.0 variants through placement with their checks, the pins of the two placed layouts side by
+# side, and the own checks on the base's placed layout
 .PHONY: ci-layout
 ci:
 	python3 -m pytest -q -p no:cacheprovider model/tests
 	signoff run signoff/bwm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) eco-ci
 	$(MAKE) fast-ci
+	$(MAKE) fast-narrow-ci
 	$(MAKE) ci-layout VARIANT=base
 	$(MAKE) ci-layout VARIANT=narrow
 	$(MAKE) pin-compare-placed
@@ -89,8 +92,9 @@ ci-layout:
 
 # Whole sign-off: for each variant every stage to GDS and the views, the project's own checks on the final
 # layout, the sign-off command and two further draws of its DRC windows; then the pin comparison of the two
-# revisions; then the same for the ECO of release 1.1 on each revision; then the 2.0 speed grade. The sign-off
-# run applies the release bars; SIGNOFF_FLAGS=--record writes the figures instead.
+# revisions; then the same for the ECO of release 1.1 on each revision; then the 2.0 speed grade in the base
+# and the narrow outline. The sign-off run applies the release bars; SIGNOFF_FLAGS=--record writes the figures
+# instead.
 .PHONY: signoff signoff-variant signoff-checks signoff-run
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?= --release
@@ -107,6 +111,7 @@ signoff:
 	$(MAKE) -k eco-signoff-variant VARIANT=narrow || status=1; \
 	$(MAKE) eco-pin-compare || status=1; \
 	$(MAKE) -k fast-signoff || status=1; \
+	$(MAKE) -k fast-narrow-signoff || status=1; \
 	exit $$status
 
 signoff-variant:
