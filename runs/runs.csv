@@ -20,3 +20,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 14_speed_grade_trial,a6d001e,placement,7.8,0.0,-14.9,0,,10003.7,"release 2.0 trial: 1.1 RTL at 833.3 ps in the base outline, 63,574 cells; +25.9 ps after the tree; global route one edge over the reserve, stopped"
 14_speed_grade_v3,adbb8b8,final,31.6,0.0,6.0,0,0,10605.6,"release 2.0: memory clock pins three levels above their leaf, tap valid branches at the port, density 0.58, routing reserve 15 % (M4 10 %); the flow's own figures"
 15_release_2_0,6917083,sign-off,33.2,0.0,5.8,0,0,13882.7,"release 2.0: the 1.2 GHz speed grade of 1.1 in the base outline, every pin as in 1.1 base; SIGNOFF PASS with the release bars, 29 checks incl. record; own checks, equivalence, clock tree slew (57.6 ps worst of 75) and DRC draws of seeds 2 and 3 (130 of 276 windows) pass; 108.9 mW, IR 1.09 %"
+16_narrow_start,6b3566b,final,8.3,0.0,5.6,0,0,10657.5,"release 2.1 start: the 2.0 flow in the narrow outline with the 2.0 reserve of 15 % (M4 10 %); capture gates 97 to 121 ps before the mean, 1,344 hold buffers at the capture stage; the flow's own figures"
+16_narrow_x10,baff5d1,final,19.7,0.0,5.8,0,0,10613.0,"release 2.1 first sign-off run: per-tap capture fences, gates hung by target, configuration registers padded by four sites, 20 % reserve; SIGNOFF PASS but chains 5.5 % apart and memory clock buffers at 133 ps of transition in the own checks"
+16_narrow_z3,e5a7a21,final,18.4,0.0,6.3,0,0,10594.7,"release 2.1 flow: per-tap capture fences, gates at their flip-flops' centre, root buffers below gates taken out where they drive leaf buffers, memory buffers within 40 um, chains balanced, padding six sites, 20 % reserve; the flow's own figures"

@@ -44,6 +44,21 @@ bwm-fast,setup_slack_ns,0.033205
 bwm-fast,synth_cells,58691
 bwm-fast,timed_endpoints,51140
 bwm-fast,wire_length_um,492477
+bwm-fast-narrow,bench_cycles,7315
+bwm-fast-narrow,bench_records_per_cycle,8
+bwm-fast-narrow,cell_area_um2,10594.7
+bwm-fast-narrow,core_area_um2,23283.1
+bwm-fast-narrow,die_area_um2,24225.3
+bwm-fast-narrow,excepted_endpoints,284
+bwm-fast-narrow,exceptions,12
+bwm-fast-narrow,hold_slack_ns,0.005964
+bwm-fast-narrow,max_delays_ns,0.8333
+bwm-fast-narrow,period_ns,0.8333
+bwm-fast-narrow,power_mw,107.962
+bwm-fast-narrow,setup_slack_ns,0.024726
+bwm-fast-narrow,synth_cells,58691
+bwm-fast-narrow,timed_endpoints,51140
+bwm-fast-narrow,wire_length_um,507295
 bwm-narrow,bench_cycles,7287
 bwm-narrow,bench_records_per_cycle,8
 bwm-narrow,cell_area_um2,10541.7
