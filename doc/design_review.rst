@@ -6,7 +6,9 @@ working concrete cases through it, and the table keeps each finding that
 held (R rows from the first reading, S rows from a second, T rows from the
 review of the signed-off layouts before release 1.0, U rows from the review
 of the release 1.1 plan, the over-limit interrupt ECO, and V rows from the
-review of the release 2.0 plan, the 1.2 GHz speed grade).
+review of the release 2.0 plan, the 1.2 GHz speed grade, and W rows from
+the review of the release 2.1 plan, that speed grade in the narrow
+outline).
 
 .. list-table::
    :header-rows: 1
@@ -290,3 +292,78 @@ review of the release 2.0 plan, the 1.2 GHz speed grade).
      - low
      - The specification's table lists every file of fast/.
      - specification, section Speed grade (release 2.0), Sources
+   * - W1
+     - The plan takes the tap input and over-limit budget as 65 % of the
+       period (541.6 ps) where the requirements also give 613 ps. At 613 ps
+       every tap input and over-limit path loses 71.4 ps.
+     - high
+     - The budget stays at 65 %, as for release 2.0, because the tap bits
+       arrive with about a third of the cycle left. The integration page
+       names the difference and gives the slack that 613 ps would leave.
+     - doc/integration.rst, section Release 2.1; tap input slack of the
+       sign-off run (runs/17)
+   * - W2
+     - The capture gates, valid flip-flops and memory buffers are hung on
+       other tree nets after the tree is built, and the plan gave no
+       transition or skew figure for the nets so changed.
+     - high
+     - Every clock tree pin of the final layout is measured against the
+       75 ps limit at three corners in both modes, and the registers on
+       port paths against the mean.
+     - ``make check-clock-slew`` and the sign-off clocks check on the final
+       layout (runs/17)
+   * - W3
+     - The plan set a goal for the capture clock, not a figure, and left
+       out the sign-off bound on registers on port paths (5 % of the
+       period, 41.7 ps, at every corner), shift-mode hold and the paths from
+       the capture registers into the monitors.
+     - high
+     - The bound was taken into the attempts: runs x3, x4 and x6 put
+       registers past 41.7 ps, and x7 to r2 kept them within 36 ps. The
+       release hangs no capture pin higher, and its capture registers clock
+       within 6 ps of the mean (runs/16).
+     - ``make capture-timing`` at the slow and fast corners; the sign-off
+       clocks and slack checks in both modes (runs/17)
+   * - W4
+     - The reserve and the padding were not backed by an overflow count,
+       and padding along x may not move registers out of the congested
+       rows.
+     - high
+     - The global route was run at 15 % and 20 % with and without the
+       padding, and the horizontal wire of each band of rows measured. Four
+       sites relieved the configuration bus's rows but left edges of the
+       broadcast a track over in some runs, and the release pads by six.
+     - runs/16, section Routing reserve
+   * - W5
+     - Splitting the capture gates changes the netlist after placement,
+       and the plan did not say how equivalence with the RTL would be
+       shown.
+     - high
+     - The split was tried and its final netlist could not be proven equal
+       to the RTL, so it was dropped. Each tap keeps its one gate.
+     - equivalence of the final netlist with the RTL (runs/17)
+   * - W6
+     - The plan gave no IR drop figure for the smaller core at the faster
+       clock.
+     - medium
+     - Static IR drop of the final layout with the workload's activity and
+       the stated memory power is part of sign-off.
+     - sign-off ir check (runs/17)
+   * - W7
+     - The memory clock offsets came from the 2.0 layout, and no slow-corner
+       figure was given for the narrow tree.
+     - medium
+     - The 2.0 rule hung some memory buffers on nets that span several
+       tiles (up to 152 ps of transition). A memory buffer now hangs no
+       higher than a net whose driver is within 40 um of the pin. The
+       offsets and memory paths are measured on the final layout and marked
+       as estimates, since the memories' timing views are typical only.
+     - ``make memory-timing`` on the final layout (runs/17)
+   * - W8
+     - The plan did not say that the fences hold the clock gates, nor where
+       the last tap's stretch ends.
+     - low
+     - Each tap's stretch holds its gate and ends at the next tap's first
+       pin, the last at the band's east end (x = 192.62 um). The floorplan
+       report lists 57 cells a stretch.
+     - floorplan check and the floorplan log

@@ -339,6 +339,71 @@ memories take their clock edge earlier than the registers in this release
 (doc/specification.rst, section Clocking of the speed grade), which changes
 no port timing, since no port path starts or ends at a memory.
 
+Release 2.1
+-----------
+
+Release 2.1 is the 1.2 GHz speed grade of release 2.0 in the narrow outline
+of release 1.1. Its outline, pins (pin shapes included, supply pins too),
+function, registers and cycle behaviour are those of the 1.1 narrow layout,
+and its clocks, port budgets and limits those of release 2.0, so you can
+place it where the 1.1 narrow revision stands and drive it as release 2.0.
+Against the 2.0 layout its north, south and west pins stand in place and
+its east pins keep their order, 16.308 um further west with the east edge.
+``BLOCK_ID`` reads 0x4257_1110, as in releases 1.1 and 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - View
+     - Target
+     - Where it lands
+   * - patched sources
+     - ``make fast-narrow-source``
+     - ``build/fast-narrow/src/``, the speed grade's copy with the patches of
+       fast-narrow/, and ``build/fast-narrow/design.json``
+   * - the 2.0 netlist
+     - ``make fast-narrow-netlist``
+     - ``build/bwm-fast-narrow/synth.v``, copied from the speed grade's build
+       and checked against it
+   * - layout and views
+     - ``make fast-narrow-layout``
+     - ``build/bwm-fast-narrow/final.def``, ``final.gds``, ``6_final.spef``
+       and ``handoff/``, with the same files as release 2.0
+   * - one stage of the flow
+     - ``make fast-narrow-stage STAGE=<stage>``
+     - ``build/bwm-fast-narrow/``
+   * - sign-off with the own checks, the equivalence of the final netlist,
+       DRC draws and excerpts
+     - ``make fast-narrow-signoff``
+     - ``build/signoff/bwm-fast-narrow/`` and
+       ``runs/signoff/bwm-fast-narrow_*.txt``
+   * - pins against the 1.1 narrow and the 2.0 layouts
+     - ``make fast-narrow-pin-compare``
+     - ``build/handoff_compare/fast-narrow/`` (every pin shape unchanged)
+       and ``build/handoff_compare/fast-narrow-vs-fast/`` (the narrow
+       rules)
+   * - DRC on the windows that no sign-off draw took
+     - ``make drc-standin VARIANT=fast-narrow``
+     - ``build/signoff/drc-standin-fast-narrow.txt``
+
+What differs for you is again the timing model, the clock latency and the
+power. Use the 2.1 Liberty models and SDC, which time the ports at 833.3
+ps. The mean clock latency of the core clock's registers is 250.3 ps at
+the slow corner (release 2.0: 281.4 ps; 1.1 narrow: 247.0 ps), so balance
+the clock ports at the top level to the views' latencies as before. The
+workload run draws 108.0 mW at the typical corner (release 2.0: 108.9 mW;
+1.1 narrow: 99.3 mW), and the static IR drop inside the block is 0.94 % on
+VDD and 1.04 % on VSS (release 2.0: 1.09 % and 1.06 %; 1.1 narrow: 0.97 %).
+These are the figures of the record run of commit e5a7a21
+(runs/17_release_2_1.rst).
+
+The tap and over-limit budget is 65 % of the period (541.6 ps), as for
+release 2.0, and the note there on the requirements' 613 ps holds here: at
+613 ps the tap inputs of this layout would miss by 6.0 ps (+65.4 ps at
+541.6 ps) and the over-limit outputs would keep +11.7 ps (+83.1 ps), so
+confirm the budget with the fabric.
+
 Estimates
 ---------
 

@@ -1103,6 +1103,98 @@ The pins, outline, function and cycle behaviour are those of the 1.1 base
 layout. The timing model, the clock latency and the power differ
 (doc/integration.rst, section Release 2.0).
 
+Narrow speed grade (release 2.1)
+--------------------------------
+
+Release 2.1 is the 2.0 speed grade laid out in the narrow outline of
+release 1.1, so that the top level can take either grade in either
+floorplan. The netlist is the 2.0 synthesis of the 2.0 sources, unchanged
+(58,691 cells), and the limits are those of release 2.0
+(signoff/bwm-fast-narrow.limits.toml). The core is 207.792 x 112.050 um
+(415 rows of 3,848 sites) and the die 212.112 x 114.210 um, as in the 1.1
+narrow layout, and every pin shape stands where that layout has it. The
+scan netlist and macros fill 55.26 % of the core, against 55 % for the 1.0
+netlist. The floorplan, clocking, placement and routing are this release's.
+
+The build copies the speed grade's tree and applies the patches of
+fast-narrow/ (``make fast-narrow-source``). It takes the 2.0 netlist and its
+stamp from the speed grade's build and stops if the copy's own synthesis
+inputs differ from it.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan follows the 1.0 rules in the fixed narrow outline. The eight
+tile columns are 21.776 um wide, from y = 5.40 um, and the hub takes the
+east from x = 176.37 um. The bank memories stand back to back across the
+tile boundaries at y = 73.44 um and the record memories against the east
+edge. The capture band (rows 0 to 11, to x = 192.62 um) is split into one
+fence per tap, from the tap's first pin to the next tap's, and each holds
+the tap's 53 data flip-flops, its valid flip-flop, its two over-limit
+flip-flops and its clock gate. Under one fence for the whole band, as in
+release 2.0, a tap's flip-flops spread over up to 100 um.
+
+Clocking of the capture stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tap's clock gate is placed at the centre of its fenced flip-flops
+before the tree is built, so the tree below it is one buffer level where
+release 2.0 had four. Where the tree builder still puts a root buffer
+between the gate and its leaf buffers, that buffer is taken out after the
+tree is built. The gates take their clock 67 to 73 ps before the register
+mean at the slow corner (release 2.0: 94 to 130 ps), and the capture
+registers clock within 6 ps of the mean.
+
+The capture registers still need hold buffers on their port paths. A
+tap's input delay counts from the mean with a minimum of 0, and without
+buffers the hold check needs the register to clock about 30 ps before the
+mean at the fast corner. Sign-off holds the registers on port paths within
+5 % of the period (41.7 ps) of the mean at every corner, and at the slow
+corner the offsets are about 1.6 times those at the fast one, which leaves
+about 26 ps at the fast corner. Gates for each dozen flip-flops, and gates
+hung higher on the tree, both took the registers earlier, but the first
+could not be proven equal to the RTL and the second did not hold once the
+placement changed (runs/16_narrow_speed_grade.rst).
+
+The memory clock pins are fed as in release 2.0, through a buffer of their
+own from the tree net three levels above the nearest leaf, but never from a
+net whose driver stands more than 40 um from the pin, nor from the clock
+port's own net. In the narrow outline some of those nets spanned several
+tiles, and the buffers' inputs took up to 152 ps of transition. The tap
+valid branches are fed as in release 2.0.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are stitched as in release 1.0, with each synchronizer's second
+stage behind its first. Each chain's band of flip-flops now counts a first
+stage with its partner and skips the second stages, so that the chains
+stay even after that move: 768 to 769 flip-flops, where the 1.0 rule gave
+745 to 786 (5.5 %) in this placement.
+
+Routing
+~~~~~~~
+
+The global route keeps the 20 % reserve of releases 1.0 and 1.1 on every
+layer. In the narrow outline the gcell edges over that reserve lay at y =
+52 to 59 um in the tiles, and the wires through them were mostly the
+configuration bus (write data, byte strobes, register selects and the
+read-back of ``cfg_rdata_o``), where it meets the tiles' limit, mask and
+read-back registers at the height of the roller. The tap broadcast runs
+lower, at 16 to 52 um. Those 1,792 registers are padded by six sites on
+each side through placement, which spreads them and their bus over more
+rows. The edges closest to the reserve are then the tap broadcast's, over
+the compares near the tile boundaries, a track from the reserve. The
+placement density stays at 0.58.
+
+What the top level sees
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The pins, outline, function and cycle behaviour are those of the 1.1
+narrow layout, and the timing figures those of release 2.0. The timing
+model, the clock latency and the power differ (doc/integration.rst,
+section Release 2.1).
+
 Verification
 ------------
 
