@@ -19,6 +19,7 @@ include tools/tools.mk
 include tools/eco.mk
 -include flow/flow.mk
 include checks/checks.mk
+include checks/drc_standin.mk
 include eco/eco.mk
 -include fast/fast.mk
 -include fast-narrow/fast-narrow.mk
@@ -93,8 +94,8 @@ ci-layout:
 # Whole sign-off: for each variant every stage to GDS and the views, the project's own checks on the final
 # layout, the sign-off command and two further draws of its DRC windows; then the pin comparison of the two
 # revisions; then the same for the ECO of release 1.1 on each revision; then the 2.0 speed grade in the base
-# and the narrow outline. The sign-off run applies the release bars; SIGNOFF_FLAGS=--record writes the figures
-# instead.
+# and the narrow outline; last the DRC stand-in on every final layout. The sign-off run applies the release
+# bars; SIGNOFF_FLAGS=--record writes the figures instead.
 .PHONY: signoff signoff-variant signoff-checks signoff-run
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?= --release
@@ -103,15 +104,40 @@ SIGNOFF_VARIANT ?= $(VARIANT)
 DRC_SEEDS := 2 3
 DRC_JOBS ?= 3
 signoff:
-	status=0; \
+	status=0; standins=""; \
 	$(MAKE) -k signoff-variant VARIANT=base || status=1; \
+	$(drc_standin_background) base; \
 	$(MAKE) -k signoff-variant VARIANT=narrow || status=1; \
+	$(drc_standin_background) narrow; \
 	$(MAKE) pin-compare || status=1; \
 	$(MAKE) -k eco-signoff-variant VARIANT=base || status=1; \
+	$(drc_standin_background) base-eco; \
 	$(MAKE) -k eco-signoff-variant VARIANT=narrow || status=1; \
+	$(drc_standin_background) narrow-eco; \
 	$(MAKE) eco-pin-compare || status=1; \
 	$(MAKE) -k fast-signoff || status=1; \
+	$(drc_standin_background) fast; \
 	$(MAKE) -k fast-narrow-signoff || status=1; \
+	$(drc_standin_background) fast-narrow; \
+	$(MAKE) drc-standin-bad VARIANT=fast-narrow || status=1; \
+	for pid in $$standins; do wait $$pid || status=1; done; \
+	cat $(foreach variant,$(DRC_STANDIN_VARIANTS),build/signoff/drc-standin-$(variant).log); \
+	exit $$status
+
+# Start the DRC stand-in of one final layout in the background, once its sign-off draws are done, so that it
+# runs beside the next configuration's sign-off: $(drc_standin_background) VARIANT
+DRC_STANDIN_VARIANTS := base narrow base-eco narrow-eco fast fast-narrow
+drc_standin_background = mkdir -p build/signoff; run_standin() { \
+    { $(MAKE) drc-standin VARIANT=$$1 > build/signoff/drc-standin-$$1.log 2>&1; } & standins="$$standins $$!"; }; \
+    run_standin
+
+# The DRC stand-in on every final layout that make signoff builds, one after another
+.PHONY: drc-standin-all
+drc-standin-all:
+	status=0; \
+	for variant in $(DRC_STANDIN_VARIANTS); do \
+	    $(MAKE) drc-standin VARIANT=$$variant || status=1; \
+	done; \
 	exit $$status
 
 signoff-variant:

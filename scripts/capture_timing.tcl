@@ -1,27 +1,10 @@
 # Capture stage clocking and the tap port paths, at one corner (CAPTURE_CORNER slow or fast)
 
 set corner $::env(CAPTURE_CORNER)
-set flow_corners [dict get {slow {slow SS} fast {fast FF}} $corner]
-set flow_dir [file normalize [file dirname [info script]]/../flow]
-source $flow_dir/libraries.tcl
-read_db $::env(CAPTURE_DATABASE)
-read_spef $::env(CAPTURE_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(CAPTURE_SDC)
-foreach clock [all_clocks] {
-    set_propagated_clock $clock
-}
-set block [ord::get_db_block]
-
-# Mean clock arrival of the core clock's registers
-set register_sum 0.0
-set registers 0
-foreach pin [all_registers -clock clk_core -clock_pins] {
-    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    set register_sum [expr {$register_sum + [get_property $pin arrival_max_rise]}]
-    incr registers
-}
-set mean [expr {$register_sum / $registers}]
+set database $::env(CAPTURE_DATABASE)
+set spef $::env(CAPTURE_SPEF)
+set sdc $::env(CAPTURE_SDC)
+source [file dirname [info script]]/corner_session.tcl
 puts [format "capture timing %s: mean clock arrival of %d registers %.1f ps" $corner $registers $mean]
 
 # Clock arrival at the capture gates and flip-flops against that mean

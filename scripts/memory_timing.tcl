@@ -1,28 +1,12 @@
 # Memory clock offsets and the paths into and out of the memories, at one corner (MEMORY_CORNER slow or fast)
 
 set corner $::env(MEMORY_CORNER)
-set flow_corners [dict create slow {slow SS} fast {fast FF}]
-set flow_corners [dict get $flow_corners $corner]
-set flow_dir [file normalize [file dirname [info script]]/../flow]
-source $flow_dir/libraries.tcl
-read_db $::env(MEMORY_DATABASE)
-read_spef $::env(MEMORY_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(MEMORY_SDC)
-foreach clock [all_clocks] {
-    set_propagated_clock $clock
-}
-set block [ord::get_db_block]
+set database $::env(MEMORY_DATABASE)
+set spef $::env(MEMORY_SPEF)
+set sdc $::env(MEMORY_SDC)
+source [file dirname [info script]]/corner_session.tcl
 
 # Clock arrival at the memory clock pins against the mean of the core clock's registers
-set register_sum 0.0
-set registers 0
-foreach pin [all_registers -clock clk_core -clock_pins] {
-    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    set register_sum [expr {$register_sum + [get_property $pin arrival_max_rise]}]
-    incr registers
-}
-set mean [expr {$register_sum / $registers}]
 set offsets {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
