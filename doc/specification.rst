@@ -1185,7 +1185,10 @@ lower, at 16 to 52 um. Those 1,792 registers are padded by six sites on
 each side through placement, which spreads them and their bus over more
 rows. The edges closest to the reserve are then the tap broadcast's, over
 the compares near the tile boundaries, a track from the reserve. The
-placement density stays at 0.58.
+placement density stays at 0.58. The same measure on the 2.0 layout shows
+the configuration bus, not the broadcast, in the tile middles, so the
+section Floorplan and routing of the speed grade most likely names the
+wrong bus for the edges that release 2.0 met.
 
 What the top level sees
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1350,3 +1353,12 @@ The capture data flip-flops keep four or five hold buffers on their port
 paths, with 40 ps or more of setup slack. The global route of the speed
 grade keeps a smaller reserve (15 %, 10 % on M4) than that of releases 1.0
 and 1.1 (20 %), so an ECO on it has less room to route.
+
+The narrow speed grade of release 2.1 keeps the 20 % reserve, but gcell
+edges over the tap broadcast's compares stand a track from it, and small
+changes to the clock tree put one to four of them over in the attempts of
+runs/16_narrow_speed_grade.rst. Its capture registers keep 1,214 hold
+buffers on their port paths, because the sign-off bound on port registers
+(41.7 ps) leaves too little room to clock them early enough. Its memory
+clock buffers reach no farther than 40 um for a tree net, so some memories
+clock at the register mean and 125 hold buffers end on memory inputs.

@@ -246,7 +246,12 @@ reserve)::
 
 The tap broadcast runs at 16 to 52 um, where the filters' compares stand.
 The rows at 52 to 66 um carry almost none of it and the most M4 of any
-band, nearly all of it the configuration bus. Padding the 1,792 registers
+band, nearly all of it the configuration bus. The same measure on the
+released 2.0 layout (base outline) gives the same pattern, 1,182 um of M4 a
+row at 52 to 66 um of which 8 um is broadcast, so the edges that
+runs/14_speed_grade.rst put down to the tap broadcast in the tile middles
+were most likely the configuration bus too. That record was not changed,
+and the 2.0 layout keeps its reserve. Padding the 1,792 registers
 by four sites on each side through placement took the edges over the
 reserve out of those rows: the tightest area of run x10 is at (123.1, 21.7)
 um, 103 % of what detailed routing can fill, with 0.2 % of the die over
