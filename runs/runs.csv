@@ -23,3 +23,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 16_narrow_start,6b3566b,final,8.3,0.0,5.6,0,0,10657.5,"release 2.1 start: the 2.0 flow in the narrow outline with the 2.0 reserve of 15 % (M4 10 %); capture gates 97 to 121 ps before the mean, 1,344 hold buffers at the capture stage; the flow's own figures"
 16_narrow_x10,baff5d1,final,19.7,0.0,5.8,0,0,10613.0,"release 2.1 first sign-off run: per-tap capture fences, gates hung by target, configuration registers padded by four sites, 20 % reserve; SIGNOFF PASS but chains 5.5 % apart and memory clock buffers at 133 ps of transition in the own checks"
 16_narrow_z3,e5a7a21,final,18.4,0.0,6.3,0,0,10594.7,"release 2.1 flow: per-tap capture fences, gates at their flip-flops' centre, root buffers below gates taken out where they drive leaf buffers, memory buffers within 40 um, chains balanced, padding six sites, 20 % reserve; the flow's own figures"
+17_release_2_1,4fe9001,sign-off,24.7,0.0,6.0,0,0,10594.7,"release 2.1: the 1.2 GHz speed grade in the narrow outline, every pin as in 1.1 narrow; SIGNOFF PASS with the release bars, 29 checks incl. record, for all six configurations in 3 h 35 min; own checks, equivalence, clock tree slew (53.7 ps worst of 75), DRC draws and the DRC stand-in on every undrawn window pass; 108.0 mW, IR 1.04 %"
