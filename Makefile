@@ -23,6 +23,8 @@ include checks/drc_standin.mk
 include eco/eco.mk
 -include fast/fast.mk
 -include fast-narrow/fast-narrow.mk
+-include spares/spares.mk
+-include metal/metal.mk
 include scripts/reports.mk
 
 .PHONY: synth equivalence-synth FORCE

@@ -216,13 +216,29 @@ later one, and it comes before the response. A write changes a register at
 its core edge. A read returns the value that the register holds just before
 its core edge.
 
-Bit m of ``OVER_LIMIT_STATUS`` is set at every core edge before which
-``over_limit_o[m]`` is 1. If ``over_limit_o[m]`` becomes 1 at edge k, the
+Up to release 2.1, bit m of ``OVER_LIMIT_STATUS`` is set at every core edge
+before which ``over_limit_o[m]`` is 1. If ``over_limit_o[m]`` becomes 1 at edge k, the
 bit is 1 at edge k+1, and it stays 1 until software clears it, even after
 ``over_limit_o[m]`` has returned to 0. A write of 1 to bit m clears it at the
 write's core edge, unless ``over_limit_o[m]`` is still 1 before that edge, in
 which case the bit stays set. Writing 0 leaves a bit as it is. Byte strobes
 select the bits that a write clears, as for every register.
+
+The metal-only change of release 2.2 (``BLOCK_ID`` ``MINOR`` 2) sets each bit
+once for each crossing of the limit, so that a driver gets one interrupt for
+each crossing and can clear the bit while the monitor stays over its limit:
+
+* Bit m is set at core edge k+1 when ``over_limit_o[m]`` goes from 0 to 1 at
+  edge k, and at no other edge.
+* A write of 1 to bit m clears it at the write's core edge, whatever
+  ``over_limit_o[m]`` is. If the bit is set at that same edge, it stays set.
+* A core reset clears the bit. The reset holds ``over_limit_o[m]`` at 0 from
+  its first core edge on and lasts at least two core edges. If the monitor is
+  still over its limit after the reset, ``over_limit_o[m]`` rises again and
+  sets the bit as above.
+
+Every other register, port and cycle is as in release 2.1, and so is the
+interrupt latency given below.
 
 The interrupt level is the OR of every bit of ``IRQ_STATUS`` AND
 ``IRQ_ENABLE`` and of ``OVER_LIMIT_STATUS`` AND ``OVER_LIMIT_IRQ_ENABLE``,
@@ -276,8 +292,9 @@ changes (see Timestamp).
    * - 0x0000
      - ``BLOCK_ID``
      - RO
-     - 0x4257_1110
-     - constant: 31..16 0x4257, 15..12 ``MINOR`` (1; 0 in release 1.0),
+     - 0x4257_1110 (0x4257_2110 in the release 2.2 metal-only change)
+     - constant: 31..16 0x4257, 15..12 ``MINOR`` (1; 0 in release 1.0,
+       2 in the metal-only change of release 2.2, which reads 0x4257_2110),
        11..8 ``MAJOR`` (1), 7..0 ``g_MONITORS``; compare ``MAJOR`` first,
        then ``MINOR``
    * - 0x0004
@@ -325,7 +342,8 @@ changes (see Timestamp).
      - ``OVER_LIMIT_STATUS``
      - RW1C
      - 0
-     - 15..0 ``over_limit_o[m]`` was 1; writing 1 clears (release 1.1)
+     - 15..0 ``over_limit_o[m]`` was 1 (release 1.1 to 2.1) or rose from 0
+       to 1 (release 2.2 metal-only change); writing 1 clears
    * - 0x0028
      - ``OVER_LIMIT_IRQ_ENABLE``
      - RW
@@ -453,8 +471,18 @@ Where requests meet
    * - ``IRQ_STATUS`` clear and a new record of the same monitor in one cycle
      - The bit stays set.
    * - ``OVER_LIMIT_STATUS`` clear while ``over_limit_o[m]`` is 1
-     - The bit stays set. It is set again at the clear's core edge, because
-       a set and a clear at one edge leave the bit set.
+     - Up to release 2.1, the bit stays set. It is set again at the clear's
+       core edge, because a set and a clear at one edge leave the bit set.
+       In the metal-only change of release 2.2, a clear whose transfer
+       window lies wholly after the set edge k+1 leaves the bit 0 while
+       ``over_limit_o[m]`` stays 1, and ``irq_o`` falls with the lag of
+       section Over-limit interrupt until the next rise.
+   * - ``OVER_LIMIT_STATUS`` clear whose window holds the set edge (release
+       2.2 metal-only change)
+     - The ports leave the write's core edge free within its window, so the
+       bit reads 0 or 1 afterwards. If the core edge is the set edge k+1,
+       the set wins and the bit stays 1. If it comes before, the bit is set
+       again at k+1. If it comes after, the bit is cleared.
    * - ``OVER_LIMIT_STATUS`` read while bit m is being set
      - The read returns the bit as held just before its core edge. A set at
        that edge or later shows at the next read.
