@@ -1198,6 +1198,135 @@ narrow layout, and the timing figures those of release 2.0. The timing
 model, the clock latency and the power differ (doc/integration.rst,
 section Release 2.1).
 
+Spare cells (release 2.2)
+-------------------------
+
+A late change to a monitor block lands where software meets the logic: the
+register and AXI4-Lite logic, the interrupt and record logic, the over-limit
+path from the rollers to the capture row, and the rollers with their limit
+registers. The tap broadcast and the counting pipeline are wide and regular,
+and change rarely after tape-out. Release 2.2 therefore places spare cells in
+clusters whose pitch follows that data flow, so that a change can be made in
+the metal and via layers alone on the base masks of the spare-cell layout.
+
+Every cluster holds every kind of cell below, in the LVT flavour that the
+flow uses for most cells. The kit has no two-input multiplexer, so AO22 takes
+its place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 14 14
+
+   * - Kind
+     - Cell
+     - Full cluster
+     - Dense cluster
+   * - Scan flip-flop
+     - SDFHx1
+     - 2
+     - 4
+   * - NAND2, NOR2, AND2, OR2
+     - NAND2x1, NOR2x1, AND2x2, OR2x2
+     - 2 each
+     - 3 each
+   * - Inverter
+     - INVx1, INVx2
+     - 2, 1
+     - 3, 1
+   * - Buffer
+     - BUFx2, BUFx4
+     - 4, 2
+     - 8, 2
+   * - AO21, OA21
+     - AO21x1, OA21x2
+     - 1 each
+     - 2 each
+   * - XOR2, XNOR2
+     - XOR2x2, XNOR2x2
+     - 1 each
+     - 1 each
+   * - Multiplexer
+     - AO22x1
+     - 2
+     - 2
+   * - Total
+     -
+     - 25
+     - 38
+
+The buffers are sized from the 2.1 layout's hold repair. It holds 4,357
+hold buffers (BUFx2 and BUFx4) in 2,863 chains, 1.5 buffers for each
+repaired path and up to five, and 0.35 for each flip-flop. A cluster
+therefore holds two BUFx2 for each spare flip-flop, for the hold of a new
+register-to-register path, and two BUFx4 to drive a long new net for setup.
+
+The clusters stand on a grid in four regions of the narrow core:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 14 14 10
+
+   * - Region
+     - Extent (um)
+     - Cluster
+     - Pitch (um)
+     - Clusters
+   * - Hub
+     - x 150 to the record memories, y 34 to the core's top edge
+     - dense
+     - 15 x 15
+     - 15
+   * - Capture row
+     - the whole width, 0 to 6 um north of the capture fences
+     - full
+     - 26
+     - 8
+   * - Rollers
+     - x up to 150, y 54 to the top edge (clear of the bank macros)
+     - full
+     - 25 x 26
+     - 12
+   * - Tap broadcast
+     - x up to 150, between the capture row and y = 54, and the hub's
+       south part
+     - full
+     - one in the middle of every other tile, one in the hub's south
+     - 5
+
+A cluster's centre that falls on a macro or its 3 um halo is moved to the
+nearest point off it. Over the tap broadcast the clusters stand in the middle
+of the tiles, because the broadcast's tightest routing edges lie over the
+compares at the tile boundaries (section Narrow speed grade). With this grid
+every point of the core lies within 28.2 um of a cluster that holds every
+kind, against a rule of 30 um, and the 1,195 spares are 1.71 % of the logic
+cells (the rule is 1 to 2 %).
+
+Each spare's signal inputs are tied low by tie cells of its own cluster
+(TIELOx1, at most 24 inputs a tie), and its outputs are left open. Every
+spare is named ``spare_c<cluster>_<kind>_<n>``, and a change keeps the
+names. The gates and ties carry ``dont_touch``. The flip-flops don't, since
+the tree builder stops on one.
+
+Each spare flip-flop hangs on an ungated leaf net of the clock that it would
+serve: ``clk_core`` for all but four, and ``clk_axi`` for two in each of the
+two hub clusters among the AXI4-Lite registers. A spare on a gated leaf would
+stop with its gate, while a new register of a change must see every core
+edge. Each flip-flop is linked into a chain ahead of a flip-flop of its own
+clock, whose predecessor is a flip-flop of that clock too, in the shortest
+chain within 40 um. A change that uses one therefore keeps full scan and
+adds no clock change to a chain. Its D input is tied low and its scan enable
+is its neighbour's.
+
+The spares go into the routed 2.1 layout, with no 2.1 cell moved or removed
+(``make spares-layout``, spares/insert_spares.tcl). The clusters take free
+sites, where the fillers stood. Only the new nets, the nets whose pins
+changed (leaf clock nets, scan links and scan enables) and the 2.1 nets whose
+wires on M1 to M2 crossed a new cell are routed again. Every other 2.1 wire
+is held as it is. A first attempt created the spares after the 2.1 global
+placement and ran the rest of the flow again. Its routes crossed the 20 %
+reserve on one broadcast edge in two of three runs, and it moved every 2.1
+wire (runs/18_spares_and_metal_change.rst).
+
 Verification
 ------------
 
@@ -1210,7 +1339,7 @@ LHCb", section 3 "Simulations", where stimulus comes from an outside
 generator with a stated data format and a checker.
 
 The self-checking testbench (tb/bwm_tb.sv) is written from this
-specification by a different author than the RTL. It reads a case file for
+specification and the interface page, not from the RTL. It reads a case file for
 each run, drives the taps and the AXI4-Lite port and scores each result.
 The reset runs are built into the bench.
 

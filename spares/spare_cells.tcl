@@ -1,12 +1,4 @@
-# Spare cells for metal-only changes (release 2.2)
-#
-# Sourced by the placement stage after global placement and before the scan chains are stitched. The rule is
-# the one of doc/specification.rst, section Spare cells: clusters on a grid whose pitch follows the data flow,
-# denser where late changes to a monitor block land (the register, AXI4-Lite, interrupt and record logic in
-# the east hub, the over-limit path along the capture band, the rollers) and sparser over the tap broadcast.
-# Every spare is named spare_<cluster>_<kind>_<n>; its inputs are tied low by the cluster's own tie cells and
-# its outputs are left open. The flip-flops take their clock from the clock port's root net, so that the tree
-# builder hangs them on ungated leaves, and the stitch links them into the chains.
+# Spare cell clusters
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -57,8 +49,8 @@ set inputs_per_tie 24
 # Regions, in um: name, cluster type, x0, y0, x1, y1, pitch in x and y. The hub holds the register, record,
 # interrupt, tick and AXI4-Lite logic of the 2.1 layout, east of x = 150 um and north of y = 34 um, up to the
 # record memories. The capture row runs just north of the capture fences, along the over-limit registers and
-# their pins. The rollers and banks take the tiles' northern half, with the over-limit compares and the limit
-# registers; the tap broadcast takes the southern half.
+# their pins, on to the east edge under the record memories. The rollers and banks take the tiles' northern
+# half, with the over-limit compares and the limit registers; the tap broadcast takes the southern half.
 set band_top 0.0
 foreach region [$block getRegions] {
     if {[string match capture* [$region getName]]} {
@@ -77,7 +69,7 @@ foreach inst [$block getInsts] {
 }
 set regions [list \
     [list hub       dense $hub_x $hub_y $east $core_y1 15.0 15.0] \
-    [list capture   full  $core_x0 $band_top $east [expr {$band_top + 6.0}] 26.0 6.0] \
+    [list capture   full  $core_x0 $band_top $core_x1 [expr {$band_top + 6.0}] 26.0 6.0] \
     [list rollers   full  $core_x0 54.0 $hub_x $core_y1 25.0 26.0] \
     [list broadcast full  $hub_x [expr {$band_top + 6.0}] $east $hub_y 42.0 48.0] \
 ]
@@ -151,8 +143,9 @@ foreach point $broadcast_points {
     lappend clusters [list broadcast full {*}$point]
 }
 
-# Clock ports: the core clock for every spare flip-flop, but for two in each hub cluster among the AXI4-Lite
-# logic, whose registers stand at x > 175 um and y > 78 um in the 2.1 layout
+# Start every spare flip-flop on its clock port's root net, the core clock but for two in each hub cluster
+# among the AXI4-Lite logic, whose registers stand at x > 175 um and y > 78 um in the 2.1 layout. The
+# insertion moves each one to an ungated leaf of that clock.
 set core_clock [[$block findBTerm clk_core_i] getNet]
 set axi_clock [[$block findBTerm clk_axi_i] getNet]
 set enable_net [[$block findBTerm scan_en_i] getNet]
@@ -182,7 +175,8 @@ foreach cluster $clusters {
     foreach cell $cells {
         lassign $cell kind master
         foreach mterm [$master getMTerms] {
-            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" &&
+                    !($kind eq "sdff" && [$mterm getName] in {SE SI})} {
                 incr inputs
             }
         }

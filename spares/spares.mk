@@ -1,57 +1,49 @@
 # Release 2.2, part one: the narrow speed grade's layout with spare cells for metal-only changes
 
-# The spare-cell tree is a copy of the narrow speed grade's tree (fast-narrow/), patched again by the hunks in
-# spares/ and given the spare rule's script. It lays out the 2.0 netlist unchanged, as release 2.1 does, and
-# creates the spares after the 2.1 global placement; the rest of the flow runs again. Its stages land in
-# build/bwm-fast-narrow-spares.
-SPARES_DIR := build/spares
-SPARES_SOURCE := $(SPARES_DIR)/src
-SPARES_PATCHES := spares/flow.patch
-SPARES_TREE_FILES = $(shell find spares -type f -not -path '*/__pycache__/*')
-SPARES_MAKE = $(MAKE) -C $(SPARES_SOURCE) VARIANT=fast-narrow-spares PLACE_DENSITY=$(FNARROW_DENSITY)
+# The spares go into the routed 2.1 layout, with no 2.1 cell moved or removed: the clusters of the spare rule
+# (spares/spare_cells.tcl) take free sites, their flip-flops hang on ungated leaf nets of the 2.1 tree and join
+# the chains, and only the new and touched nets are routed, every other 2.1 wire held. The views come from the
+# narrow speed grade's copy; its stages land in build/bwm-fast-narrow-spares.
 SPARES_BUILD := build/bwm-fast-narrow-spares
+SPARES_MAKE = $(MAKE) -C $(FNARROW_SOURCE) VARIANT=fast-narrow-spares PLACE_DENSITY=$(FNARROW_DENSITY)
+SPARES_ENV = FLOW_DIR=$(FNARROW_SOURCE)/flow PLATFORM_DIR=$(PLATFORM_DIR) FLOW_MACROS="$(FLOW_MACROS)" \
+    FLOW_VT="$(FLOW_VT)" FLOW_THREADS=$(PNR_THREADS) RESULTS_DIR=$(SPARES_BUILD) REPORTS_DIR=$(SPARES_BUILD)/reports \
+    SDC_FILE=$(FNARROW_SOURCE)/constraints/bwm_func.sdc SHIFT_SDC_FILE=$(FNARROW_SOURCE)/constraints/bwm_shift.sdc \
+    ROUTE_EDIT_DEF=$(SPARES_BUILD)/spares_edit.def ROUTE_TOUCHED=$(SPARES_BUILD)/reports/spares_touched_nets.txt \
+    ROUTE_OUTPUT_DEF=$(SPARES_BUILD)/spares_route.def ROUTE_DRC_REPORT=$(SPARES_BUILD)/reports/spares_route_drc.rpt
+SPARES_INPUTS := spares/insert_spares.tcl spares/spare_cells.tcl scripts/route_changed.tcl scripts/splice_def.py \
+    scripts/eco_final.tcl
 
-.PHONY: spares-source spares-netlist spares-stage spares-place spares-layout spares-signoff spares-ci \
-    spares-pin-compare spares-check spares-check-bad spares-floorplan-check
+.PHONY: spares-layout spares-views spares-signoff spares-ci spares-pin-compare spares-check spares-check-bad \
+    spares-floorplan-check
 
-# Copy the narrow speed grade's tree, apply the patches and add the spare rule's script
-spares-source: $(SPARES_DIR)/design.json
+# The spares in the routed 2.1 layout, then the route of the touched nets, and the final layout spliced from
+# the edit and the new wires
+spares-layout: $(SPARES_BUILD)/6_final.odb
 
-$(SPARES_DIR)/source.stamp: $(FNARROW_DIR)/design.json FORCE
-	@$(STAMP) $@ $(SPARES_PATCHES) $(SPARES_TREE_FILES) $(FNARROW_DIR)/source.stamp
+$(SPARES_BUILD)/spares_layout.stamp: $(FNARROW_BUILD)/6_final.odb FORCE
+	@$(STAMP) $@ $(FNARROW_BUILD)/6_final.odb $(SPARES_INPUTS) $(FNARROW_SOURCE)/flow/libraries.tcl \
+	    $(FNARROW_SOURCE)/flow/backend.tcl $(FNARROW_SOURCE)/flow/stage_report.tcl \
+	    $(FNARROW_SOURCE)/constraints/bwm_func.sdc $(FNARROW_SOURCE)/constraints/bwm_shift.sdc \
+	    --setting "$(PNR_VERSION) threads=$(PNR_THREADS)"
 
-$(SPARES_DIR)/design.json: $(SPARES_DIR)/source.stamp
-	rm -rf $(SPARES_SOURCE)
-	mkdir -p $(SPARES_SOURCE)
-	cp -R $(FNARROW_SOURCE)/. $(SPARES_SOURCE)/
-	test "$$(readlink $(SPARES_SOURCE)/build)" = ../..
-	for patch in $(SPARES_PATCHES); do \
-	    echo "spares: applying $$patch"; \
-	    patch -d $(SPARES_SOURCE) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch; \
-	done
-	cp spares/spare_cells.tcl $(SPARES_SOURCE)/flow/
-	python3 fast/design_json.py --source $(SPARES_SOURCE) --design $(FAST_DIR)/design_eco.json --output $@
+$(SPARES_BUILD)/6_final.odb: $(SPARES_BUILD)/spares_layout.stamp
+	mkdir -p $(SPARES_BUILD)/logs $(SPARES_BUILD)/reports
+	cp -p $(FNARROW_BUILD)/synth.v $(FNARROW_BUILD)/synth.stamp $(SPARES_BUILD)/
+	$(SPARES_ENV) SPARES_START=$(FNARROW_BUILD) SPARES_RULE=spares/spare_cells.tcl \
+	    $(PNR) spares/insert_spares.tcl 2>&1 | tee $(SPARES_BUILD)/logs/spares_edit.log
+	$(SPARES_ENV) $(PNR) scripts/route_changed.tcl 2>&1 | tee $(SPARES_BUILD)/logs/spares_route.log
+	python3 scripts/splice_def.py --edit $(SPARES_BUILD)/spares_edit.def --routed $(SPARES_BUILD)/spares_route.def \
+	    --touched $(SPARES_BUILD)/reports/spares_touched_nets.txt --output $(SPARES_BUILD)/final.def \
+	    | tee $(SPARES_BUILD)/logs/splice.log
+	$(SPARES_ENV) $(PNR) scripts/eco_final.tcl 2>&1 | tee $(SPARES_BUILD)/logs/6_final.log
 
-# The 2.0 netlist, unchanged, as for release 2.1
-spares-netlist: spares-source fast-narrow-netlist
-	mkdir -p $(SPARES_BUILD)
-	for file in $(FNARROW_NETLIST_FILES); do \
-	    cmp -s $(FAST_BUILD)/$$file $(SPARES_BUILD)/$$file || cp -p $(FAST_BUILD)/$$file $(SPARES_BUILD)/$$file; \
-	done
-	$(SPARES_MAKE) $(SPARES_BUILD)/synth.stamp
-	cmp $(FAST_BUILD)/synth.stamp $(SPARES_BUILD)/synth.stamp \
-	    || { echo "spares: FAIL, the copy's synthesis inputs differ from the speed grade's"; exit 1; }
-	cmp $(FAST_BUILD)/synth.v $(SPARES_BUILD)/synth.v
+$(SPARES_BUILD)/final.def $(SPARES_BUILD)/6_final.spef: $(SPARES_BUILD)/6_final.odb
+	@test -f $@
 
-# One stage of the flow in the copy: make spares-stage STAGE=place
-spares-stage: spares-netlist
-	$(SPARES_MAKE) $(STAGE)
-
-spares-place: spares-netlist
-	$(SPARES_MAKE) place
-
-spares-layout: spares-netlist
-	$(SPARES_MAKE) gds handoff
+# GDS and views of the spare-cell layout, from the flow's own stages
+spares-views: spares-layout
+	$(SPARES_MAKE) gds handoff -o $(SPARES_BUILD)/6_final.odb
 
 # The spare rule on a layout: every kind in every cluster, the clusters' reach, the flip-flops' clocks and
 # chain links, by kind and region
@@ -71,8 +63,8 @@ spares-check-bad:
 	@echo "spares-check: the layout without one cluster's XOR gate failed as it should"
 
 spares-floorplan-check:
-	python3 $(SPARES_SOURCE)/checks/floorplan_check.py --def $(SPARES_CHECK_DEF) --netlist $(SPARES_BUILD)/synth.v \
-	    --pins $(SPARES_SOURCE)/$(PIN_TABLE) --variant fast-narrow --flow-dir $(SPARES_SOURCE)/flow
+	python3 $(FNARROW_SOURCE)/checks/floorplan_check.py --def $(SPARES_CHECK_DEF) --netlist $(SPARES_BUILD)/synth.v \
+	    --pins $(FNARROW_SOURCE)/$(PIN_TABLE) --variant fast-narrow --flow-dir $(FNARROW_SOURCE)/flow
 
 # Every pin where the 2.1 layout has it, shape for shape
 spares-pin-compare:
@@ -82,11 +74,13 @@ spares-pin-compare:
 # Whole sign-off of the spare-cell layout: its layout and views, equivalence of the final netlist with the
 # 2.0 synthesis, the own checks and the spare check on its final layout, the sign-off command beside two more
 # DRC draws, the excerpts, and the pins against the 2.1 layout
-SPARES_SDC_FUNC := $(SPARES_SOURCE)/constraints/bwm_func.sdc
-spares-signoff: spares-netlist
-	$(SPARES_MAKE) gds handoff
+SPARES_SDC_FUNC := $(FNARROW_SOURCE)/constraints/bwm_func.sdc
+spares-signoff: fast-narrow-netlist
+	$(MAKE) fast-narrow-stage STAGE=final
+	$(MAKE) spares-views
 	status=0; \
-	$(SPARES_MAKE) -k equivalence-final own-checks check-clock-slew CHECK_STAGE=6_final || status=1; \
+	$(SPARES_MAKE) -k equivalence-final own-checks check-clock-slew CHECK_STAGE=6_final -o $(SPARES_BUILD)/6_final.odb \
+	    || status=1; \
 	$(MAKE) -k spares-floorplan-check spares-check spares-check-bad || status=1; \
 	$(MAKE) -k -j 3 signoff-checks VARIANT=fast-narrow-spares SIGNOFF_CONFIG=signoff/bwm-fast-narrow-spares.toml \
 	    SIGNOFF_VARIANT=fast-narrow-spares || status=1; \
@@ -94,10 +88,7 @@ spares-signoff: spares-netlist
 	$(MAKE) spares-pin-compare || status=1; \
 	exit $$status
 
-# Continuous integration: lock and design checks of the configuration, the flow through placement with the
-# placement checks, and the spare check on the placed layout
-spares-ci: spares-netlist
+# Continuous integration: lock and design checks of the configuration, and the spare check's bad input on
+# the placed 2.1 layout, which holds no spares
+spares-ci: fast-narrow-source
 	signoff run signoff/bwm-fast-narrow-spares.toml --only lock,design --out build/signoff/ci-spares
-	$(SPARES_MAKE) place
-	$(SPARES_MAKE) place-check
-	$(MAKE) spares-check SPARES_CHECK_DEF=$(SPARES_BUILD)/3_place.def SPARES_CHECK_DIR=$(SPARES_BUILD)/reports/spares-placed
