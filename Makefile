@@ -20,6 +20,7 @@ include tools/eco.mk
 -include flow/flow.mk
 include checks/checks.mk
 include checks/drc_standin.mk
+include checks/base_layers.mk
 include eco/eco.mk
 -include fast/fast.mk
 -include fast-narrow/fast-narrow.mk
@@ -93,12 +94,13 @@ ci-layout:
 	$(MAKE) early-check
 	$(MAKE) floorplan-check
 
-# Whole sign-off: for each variant every stage to GDS and the views, the project's own checks on the final
-# layout, the sign-off command and two further draws of its DRC windows; then the pin comparison of the two
-# revisions; then the same for the ECO of release 1.1 on each revision; then the 2.0 speed grade in the base
-# and the narrow outline; last the DRC stand-in on every final layout. The sign-off run applies the release
-# bars; SIGNOFF_FLAGS=--record writes the figures instead.
-.PHONY: signoff signoff-variant signoff-checks signoff-run
+# Whole sign-off of release 2.2: the six earlier layouts rebuilt and each final DEF compared with the digest
+# of its release; then the spare-cell layout and the metal-only change, each to GDS and views, with the own
+# checks, the sign-off command and two further draws of its DRC windows; last the DRC stand-in on both final
+# layouts, and the bad-input runs of the stand-in and of the base-layer comparison. The sign-off run applies
+# the release bars; SIGNOFF_FLAGS=--record writes the figures instead. make signoff-earlier signs off the
+# earlier releases in full, as their own make signoff did.
+.PHONY: signoff signoff-earlier signoff-variant signoff-checks signoff-run release-layouts release-compare
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_CONFIG ?= signoff/bwm.toml
@@ -106,6 +108,48 @@ SIGNOFF_VARIANT ?= $(VARIANT)
 DRC_SEEDS := 2 3
 DRC_JOBS ?= 3
 signoff:
+	status=0; standins=""; \
+	$(MAKE) -k release-layouts || status=1; \
+	$(MAKE) release-compare || status=1; \
+	$(MAKE) -k spares-signoff || status=1; \
+	$(drc_standin_background) fast-narrow-spares; \
+	$(MAKE) -k metal-signoff || status=1; \
+	$(drc_standin_background) fast-narrow-metal; \
+	$(MAKE) drc-standin-bad VARIANT=fast-narrow-metal || status=1; \
+	$(MAKE) base-layers-bad || status=1; \
+	for pid in $$standins; do wait $$pid || status=1; done; \
+	cat $(foreach variant,fast-narrow-spares fast-narrow-metal,build/signoff/drc-standin-$(variant).log); \
+	exit $$status
+
+# The final layouts of releases 1.0 (both outlines), 1.1 (both outlines), 2.0 and 2.1, rebuilt from this tree
+release-layouts:
+	status=0; \
+	$(MAKE) -k final VARIANT=base || status=1; \
+	$(MAKE) -k final VARIANT=narrow || status=1; \
+	$(MAKE) -k eco-source eco-synth || status=1; \
+	$(MAKE) -k eco-layout VARIANT=base || status=1; \
+	$(MAKE) -k eco-layout VARIANT=narrow || status=1; \
+	$(MAKE) -k fast-stage STAGE=final || status=1; \
+	$(MAKE) -k fast-narrow-stage STAGE=final || status=1; \
+	exit $$status
+
+# Each rebuilt final DEF against the digest of its release's final DEF
+RELEASE_DIGESTS := runs/release_layouts.sha256
+release-compare:
+	status=0; \
+	while read -r digest path release; do \
+	    case "$$digest" in '#'*|'') continue ;; esac; \
+	    if [ ! -f "$$path" ]; then echo "release-compare: FAIL, $$path ($$release) is missing"; status=1; continue; fi; \
+	    actual=$$(sha256sum < "$$path" | cut -c1-64); \
+	    if [ "$$actual" = "$$digest" ]; then echo "release-compare: PASS, $$path is the layout of release $$release"; \
+	    else echo "release-compare: FAIL, $$path differs from release $$release ($$actual)"; status=1; fi; \
+	done < $(RELEASE_DIGESTS); \
+	grep -c '^[0-9a-f]' $(RELEASE_DIGESTS) | grep -qx 6 || { echo "release-compare: FAIL, expected 6 digests"; status=1; }; \
+	exit $$status
+
+# Every earlier release signed off in full: its layouts to GDS and views, its own checks, the sign-off command,
+# the DRC draws, the pin comparisons and the DRC stand-in, as release 2.1's make signoff ran them
+signoff-earlier:
 	status=0; standins=""; \
 	$(MAKE) -k signoff-variant VARIANT=base || status=1; \
 	$(drc_standin_background) base; \
