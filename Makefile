@@ -73,8 +73,9 @@ early-check: $(BUILD)/3_place.odb
 
 # Continuous integration: the model's tests, the function checks of release 1.0 and of the patched release 1.1,
 # the function checks and placement of the 2.0 speed grade, the lock, design and placement of the narrow speed
-# grade, both 1.0 variants through placement with their checks, the pins of the two placed layouts side by
-# side, and the own checks on the base's placed layout
+# grade, the lock and design of the spare-cell layout, the lock, design and patched bench of the metal-only
+# change with the base-layer comparison's test, both 1.0 variants through placement with their checks, the
+# pins of the two placed layouts side by side, and the own checks on the base's placed layout
 .PHONY: ci-layout
 ci:
 	python3 -m pytest -q -p no:cacheprovider model/tests
@@ -82,6 +83,8 @@ ci:
 	$(MAKE) eco-ci
 	$(MAKE) fast-ci
 	$(MAKE) fast-narrow-ci
+	$(MAKE) spares-ci
+	$(MAKE) metal-ci
 	$(MAKE) ci-layout VARIANT=base
 	$(MAKE) ci-layout VARIANT=narrow
 	$(MAKE) pin-compare-placed

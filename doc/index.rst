@@ -23,3 +23,6 @@ quadrant's QoS regulators.
    * - `Integration notes <integration.rst>`_
      - clocks, resets, port budgets, scan, power and hand-off views for the
        chip integrator
+   * - `Release notes <release_notes.rst>`_
+     - what each release is, its sign-off run and figures, and what it left
+       open
