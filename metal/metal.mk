@@ -107,7 +107,7 @@ metal-signoff: metal-source metal-synth
 	status=0; \
 	$(METAL_MAKE) -k equivalence-final own-checks check-clock-slew CHECK_STAGE=6_final -o $(METAL_BUILD)/6_final.odb \
 	    || status=1; \
-	$(MAKE) -k metal-floorplan-check metal-spares-check base-layers metal-regs-bench || status=1; \
+	$(MAKE) -k metal-floorplan-check metal-spares-check base-layers metal-regs-bench metal-spare-timing || status=1; \
 	$(MAKE) -k -j 3 signoff-checks VARIANT=fast-narrow-metal SIGNOFF_CONFIG=signoff/bwm-fast-narrow-metal.toml \
 	    SIGNOFF_VARIANT=fast-narrow-metal || status=1; \
 	PORT_SDC=$(METAL_SDC_FUNC) $(MAKE) signoff-excerpts VARIANT=fast-narrow-metal || status=1; \
@@ -129,3 +129,14 @@ metal-ci: metal-source
 	signoff run signoff/bwm-fast-narrow-metal.toml --only lock,design,bench --out build/signoff/ci-metal
 	$(MAKE) metal-regs-bench
 	$(MAKE) base-layers-test
+
+# Setup and hold through every spare that the change uses, at the slow and the fast corner
+.PHONY: metal-spare-timing
+metal-spare-timing:
+	for corner in slow fast; do \
+	    SPARE_CORNER=$$corner SPARE_DATABASE=$(METAL_BUILD)/6_final.odb SPARE_SPEF=$(METAL_BUILD)/6_final.spef \
+	    SPARE_SDC=$(METAL_SDC_FUNC) SPARE_LIST=$(METAL_BUILD)/reports/metal_spares.txt \
+	    $(PNR) metal/spare_timing.tcl > $(METAL_BUILD)/reports/spare_timing_$$corner.log 2>&1 \
+	        || { tail $(METAL_BUILD)/reports/spare_timing_$$corner.log; exit 1; }; \
+	    grep "^spare timing" $(METAL_BUILD)/reports/spare_timing_$$corner.log; \
+	done | tee $(METAL_BUILD)/reports/spare_timing.rpt
