@@ -107,7 +107,7 @@ metal-signoff: metal-source metal-synth
 	status=0; \
 	$(METAL_MAKE) -k equivalence-final own-checks check-clock-slew CHECK_STAGE=6_final -o $(METAL_BUILD)/6_final.odb \
 	    || status=1; \
-	$(MAKE) -k metal-floorplan-check metal-spares-check base-layers metal-regs-bench metal-spare-timing || status=1; \
+	$(MAKE) -k metal-floorplan-check metal-spares-check base-layers metal-regs-bench metal-spare-timing metal-spares-picture || status=1; \
 	$(MAKE) -k -j 3 signoff-checks VARIANT=fast-narrow-metal SIGNOFF_CONFIG=signoff/bwm-fast-narrow-metal.toml \
 	    SIGNOFF_VARIANT=fast-narrow-metal || status=1; \
 	PORT_SDC=$(METAL_SDC_FUNC) $(MAKE) signoff-excerpts VARIANT=fast-narrow-metal || status=1; \
@@ -140,3 +140,9 @@ metal-spare-timing:
 	        || { tail $(METAL_BUILD)/reports/spare_timing_$$corner.log; exit 1; }; \
 	    grep "^spare timing" $(METAL_BUILD)/reports/spare_timing_$$corner.log; \
 	done | tee $(METAL_BUILD)/reports/spare_timing.rpt
+
+# Picture of the spare clusters, with the spares that the change used in red
+.PHONY: metal-spares-picture
+metal-spares-picture: metal-spares-check
+	$(PYTHON_EXE) spares/spares_picture.py --def $(METAL_BUILD)/final.def --spares $(METAL_BUILD)/reports/spares/spares.csv \
+	    --lef-dir $(PLATFORM_DIR)/lef --output $(METAL_BUILD)/reports/spares.png
