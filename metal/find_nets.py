@@ -110,15 +110,90 @@ def main():
     valid = ~register("u_axi.request_valid_o$_SDFF_PP0_") & mask
     targets = {"valid_block_n": ~(valid & address_zero_high) & mask, "word0_n": ~word_zero & mask}
 
+    # List the register outputs that a net depends on, through combinational cells
+    def support(net, seen):
+        if net in seen:
+            return seen[net]
+        driver = drivers.get(net)
+        if driver is None:
+            found = {net}
+        else:
+            cell, pins = instances[driver[0]]
+            if cell.startswith(("SDF", "DFF", "ICG", "DLL", "fake")) or cell not in functions:
+                found = {net}
+            else:
+                found = set()
+                for pin, other in pins.items():
+                    if pin not in OUTPUTS:
+                        found |= support(other, seen)
+        seen[net] = found
+        return found
+
+    # Prove a candidate over every pattern of the signals that it depends on, the select's own inputs among
+    # them: each signal carries a word whose bit p is its value in pattern p
+    def exhaustive(net, inputs, target):
+        inputs = sorted(inputs)
+        patterns = 1 << len(inputs)
+        full = (1 << patterns) - 1
+        words = {}
+        for index, name in enumerate(inputs):
+            word = 0
+            for pattern in range(patterns):
+                if pattern >> index & 1:
+                    word |= 1 << pattern
+            words[name] = word
+        cache = dict(words)
+
+        def evaluate(other):
+            if other in cache:
+                return cache[other]
+            cell, pins = instances[drivers[other][0]]
+            function = functions[cell][drivers[other][1]]
+            arguments = {pin: evaluate(wire) for pin, wire in pins.items() if pin not in OUTPUTS}
+            cache[other] = eval(function, {"v": arguments}) & full
+            return cache[other]
+
+        return evaluate(net) == target(words, full)
+
+    address = {bit: registers[f"u_axi.request_addr_o[{bit}]$_SDFF_PP0_"] for bit in range(2, 16)}
+    valid_net = registers["u_axi.request_valid_o$_SDFF_PP0_"]
+
+    def valid_block_n(words, full):
+        word = ~words[valid_net] & full
+        for bit in range(6, 16):
+            word &= words[address[bit]]
+        return ~word & full
+
+    def word0_n(words, full):
+        word = full
+        for bit in range(2, 6):
+            word &= words[address[bit]]
+        return ~word & full
+
+    allowed = {"valid_block_n": ({valid_net} | {address[bit] for bit in range(6, 16)}, valid_block_n),
+               "word0_n": ({address[bit] for bit in range(2, 6)}, word0_n)}
+
     lines = []
+    seen = {}
     for target, word in targets.items():
         if bin(word).count("1") in (0, WIDTH):
             raise SystemExit(f"find_nets: FAIL, {target} does not toggle in the random words")
         nets = sorted(net for net, net_value in values.items() if net_value == word and net in drivers)
-        print(f"find_nets: {target} on {len(nets)} nets: {' '.join(nets[:8])}")
-        if not nets:
-            raise SystemExit(f"find_nets: FAIL, no net carries {target}")
-        lines.append(f"set candidates({target}) {{{' '.join(nets)}}}")
+        print(f"find_nets: {target} matches {len(nets)} nets in the random words: {' '.join(nets[:8])}")
+        inputs, function = allowed[target]
+        proven = []
+        for net in nets:
+            depends = support(net, seen)
+            if len(depends) > 18:
+                print(f"find_nets: {net} depends on {len(depends)} signals, too many to prove, dropped")
+            elif not exhaustive(net, depends | inputs, function):
+                print(f"find_nets: {net} differs from {target} in some pattern of its {len(depends | inputs)} inputs, dropped")
+            else:
+                print(f"find_nets: {net} equals {target} in all {1 << len(depends | inputs)} patterns of its inputs")
+                proven.append(net)
+        if not proven:
+            raise SystemExit(f"find_nets: FAIL, no net is proven to carry {target}")
+        lines.append(f"set candidates({target}) {{{' '.join(proven)}}}")
     arguments.output.parent.mkdir(parents=True, exist_ok=True)
     arguments.output.write_text("# Written by metal/find_nets.py\n" + "\n".join(lines) + "\n")
     print(f"find_nets: wrote {arguments.output}")

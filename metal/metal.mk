@@ -52,9 +52,6 @@ METAL_LAYOUT_INPUTS := metal/find_nets.py metal/over_limit_rise.tcl scripts/rout
 
 metal-map: $(METAL_BUILD)/metal_map.tcl
 
-$(SPARES_BUILD)/6_final.v: $(SPARES_BUILD)/6_final.odb
-	$(SPARES_MAKE) $@
-
 $(METAL_BUILD)/metal_layout.stamp: $(SPARES_BUILD)/6_final.odb metal-source FORCE
 	@$(STAMP) $@ $(SPARES_BUILD)/6_final.odb $(METAL_LAYOUT_INPUTS) $(FNARROW_SOURCE)/flow/libraries.tcl \
 	    $(FNARROW_SOURCE)/flow/backend.tcl $(FNARROW_SOURCE)/flow/stage_report.tcl $(METAL_SOURCE)/constraints/bwm_func.sdc \
@@ -69,6 +66,7 @@ metal-layout: $(METAL_BUILD)/6_final.odb
 
 $(METAL_BUILD)/6_final.odb: $(METAL_BUILD)/metal_layout.stamp $(METAL_BUILD)/metal_map.tcl
 	mkdir -p $(METAL_BUILD)/logs $(METAL_BUILD)/reports
+	rm -f $(METAL_BUILD)/6_final.v $(METAL_BUILD)/6_final.def $(METAL_BUILD)/final.def $(METAL_BUILD)/6_final.spef
 	$(METAL_ENV) METAL_START=$(METAL_START) METAL_MAP=$(METAL_BUILD)/metal_map.tcl \
 	    $(PNR) metal/over_limit_rise.tcl 2>&1 | tee $(METAL_BUILD)/logs/metal_edit.log
 	$(METAL_ENV) $(METAL_ROUTE_ENV) $(PNR) scripts/route_changed.tcl 2>&1 | tee $(METAL_BUILD)/logs/metal_route.log
@@ -95,8 +93,8 @@ metal-pin-compare:
 	    --narrow $(METAL_BUILD)/final.def --output $(COMPARE_DIR)/metal
 
 metal-floorplan-check:
-	python3 $(METAL_SOURCE)/checks/floorplan_check.py --def $(METAL_BUILD)/final.def --netlist $(SPARES_BUILD)/synth.v \
-	    --pins $(METAL_SOURCE)/$(PIN_TABLE) --variant fast-narrow --flow-dir $(METAL_SOURCE)/flow
+	python3 $(FNARROW_SOURCE)/checks/floorplan_check.py --def $(METAL_BUILD)/final.def --netlist $(SPARES_BUILD)/synth.v \
+	    --pins $(FNARROW_SOURCE)/$(PIN_TABLE) --variant fast-narrow --flow-dir $(FNARROW_SOURCE)/flow
 
 # Whole sign-off of the change: its layout and views, equivalence of the final netlist with the changed RTL,
 # the own checks, the spare rule and the base-layer comparison on its final layout, the sign-off command
@@ -107,7 +105,8 @@ metal-signoff: metal-source metal-synth
 	status=0; \
 	$(METAL_MAKE) -k equivalence-final own-checks check-clock-slew CHECK_STAGE=6_final -o $(METAL_BUILD)/6_final.odb \
 	    || status=1; \
-	$(MAKE) -k metal-floorplan-check metal-spares-check base-layers metal-regs-bench metal-spare-timing metal-spares-picture || status=1; \
+	$(MAKE) -k metal-floorplan-check metal-spares-check base-layers metal-regs-bench metal-spare-timing metal-spares-picture metal-rerouted \
+	    metal-rerouted-bad || status=1; \
 	$(MAKE) -k -j 3 signoff-checks VARIANT=fast-narrow-metal SIGNOFF_CONFIG=signoff/bwm-fast-narrow-metal.toml \
 	    SIGNOFF_VARIANT=fast-narrow-metal || status=1; \
 	PORT_SDC=$(METAL_SDC_FUNC) $(MAKE) signoff-excerpts VARIANT=fast-narrow-metal || status=1; \
@@ -146,3 +145,18 @@ metal-spare-timing:
 metal-spares-picture: metal-spares-check
 	$(PYTHON_EXE) spares/spares_picture.py --def $(METAL_BUILD)/final.def --spares $(METAL_BUILD)/reports/spares/spares.csv \
 	    --lef-dir $(PLATFORM_DIR)/lef --output $(METAL_BUILD)/reports/spares.png
+
+# The nets whose wiring changed from the spare-cell layout, required to be the nets that the change touched;
+# and the same with one touched net left off the list, which must fail
+.PHONY: metal-rerouted metal-rerouted-bad
+metal-rerouted:
+	python3 scripts/rerouted_nets.py --before $(SPARES_BUILD)/6_final.def --after $(METAL_BUILD)/6_final.def \
+	    --touched $(METAL_BUILD)/reports/metal_touched_nets.txt | tee $(METAL_BUILD)/reports/rerouted.txt
+
+metal-rerouted-bad:
+	tail -n +2 $(METAL_BUILD)/reports/metal_touched_nets.txt > $(METAL_BUILD)/reports/touched_short.txt
+	if python3 scripts/rerouted_nets.py --before $(SPARES_BUILD)/6_final.def --after $(METAL_BUILD)/6_final.def \
+	    --touched $(METAL_BUILD)/reports/touched_short.txt > $(METAL_BUILD)/reports/rerouted_bad.txt; then \
+	    cat $(METAL_BUILD)/reports/rerouted_bad.txt; echo "rerouted: FAIL, a list short of one net passed"; exit 1; fi
+	tail -2 $(METAL_BUILD)/reports/rerouted_bad.txt
+	@echo "rerouted: the list short of one touched net failed as it should"

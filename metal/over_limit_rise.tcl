@@ -264,8 +264,10 @@ proc nearest_net {names point} {
     return $best
 }
 
-# Read MINOR 2 in BLOCK_ID: bit 13 gains the word-0 read select, gated by the core reset, and bit 12 loses
-# it where its next-state logic reads the word-0 decode alone
+# Read MINOR 2 in BLOCK_ID: bit 13 gains the word-0 read select, gated by the core reset. Bit 12 loses it
+# where its next-state logic takes the word-0 decode into an AND gate: with the select, that gate's output is
+# held at 1, the value that adds nothing to the local read data. Synthesis merged the other block words'
+# terms into the same gate, so the decode pin alone can't be tied off.
 set bit_12 [find_cell {u_regs.response_rdata_o\[12\]$_SDFF_PP0_}]
 set bit_13 [find_cell {u_regs.response_rdata_o\[13\]$_SDFF_PP0_}]
 set point_13 [centre $bit_13]
@@ -314,11 +316,22 @@ foreach iterm $inputs_12 {
 if {![llength $word0_pins]} {
     error "metal: no pin of BLOCK_ID bit 12 reads the word-0 decode alone"
 }
-set high_gate [take_spare inv1 [centre [[lindex $word0_pins 0] getInst]]]
-set high [gate_output $high_gate]
 foreach iterm $word0_pins {
-    puts "metal: BLOCK_ID bit 12, [[$iterm getInst] getName]/[[$iterm getMTerm] getName] off [[$iterm getNet] getName], held at 1"
-    move_load $iterm $high
+    set gate [$iterm getInst]
+    if {![string match AND* [[$gate getMaster] getName]]} {
+        error "metal: BLOCK_ID bit 12 reads the word-0 decode in [$gate getName], not an AND gate"
+    }
+    set output [[$gate findITerm Y] getNet]
+    set loads [lsearch -all -inline -not [lmap load [$output getITerms] {expr {[$load getIoType] eq "INPUT" ? $load : ""}}] {}]
+    set hold [take_spare or2 [centre $gate]]
+    join_input $hold A $output
+    join_input $hold B $select
+    set held [gate_output $hold]
+    foreach load $loads {
+        if {[$load getInst] eq $hold} continue
+        move_load $load $held
+    }
+    puts "metal: BLOCK_ID bit 12, [$gate getName] output [$output getName] held at 1 by the select"
 }
 
 set touched [lsort -unique $touched]

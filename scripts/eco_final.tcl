@@ -8,6 +8,7 @@ source $platform_dir/setRC.tcl
 source $flow_dir/backend.tcl
 set reports $::env(REPORTS_DIR)
 write_db $::env(RESULTS_DIR)/6_final.odb
+write_def $::env(RESULTS_DIR)/6_final.def
 
 # Extract the wires and report on them in both modes
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -29,6 +29,7 @@ $(SPARES_BUILD)/spares_layout.stamp: $(FNARROW_BUILD)/6_final.odb FORCE
 
 $(SPARES_BUILD)/6_final.odb: $(SPARES_BUILD)/spares_layout.stamp
 	mkdir -p $(SPARES_BUILD)/logs $(SPARES_BUILD)/reports
+	rm -f $(SPARES_BUILD)/6_final.v $(SPARES_BUILD)/6_final.def $(SPARES_BUILD)/final.def $(SPARES_BUILD)/6_final.spef
 	cp -p $(FNARROW_BUILD)/synth.v $(FNARROW_BUILD)/synth.stamp $(SPARES_BUILD)/
 	$(SPARES_ENV) SPARES_START=$(FNARROW_BUILD) SPARES_RULE=spares/spare_cells.tcl \
 	    $(PNR) spares/insert_spares.tcl 2>&1 | tee $(SPARES_BUILD)/logs/spares_edit.log
@@ -40,6 +41,10 @@ $(SPARES_BUILD)/6_final.odb: $(SPARES_BUILD)/spares_layout.stamp
 
 $(SPARES_BUILD)/final.def $(SPARES_BUILD)/6_final.spef: $(SPARES_BUILD)/6_final.odb
 	@test -f $@
+
+# Netlist of the final layout, written from the final database alone
+$(SPARES_BUILD)/6_final.v: $(SPARES_BUILD)/6_final.odb
+	$(SPARES_MAKE) $@ -o $(SPARES_BUILD)/6_final.odb
 
 # GDS and views of the spare-cell layout, from the flow's own stages
 spares-views: spares-layout
