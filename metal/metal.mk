@@ -105,7 +105,7 @@ metal-signoff: metal-source metal-synth
 	status=0; \
 	$(METAL_MAKE) -k equivalence-final own-checks check-clock-slew CHECK_STAGE=6_final -o $(METAL_BUILD)/6_final.odb \
 	    || status=1; \
-	$(MAKE) -k metal-floorplan-check metal-spares-check base-layers metal-regs-bench metal-spare-timing metal-spares-picture metal-rerouted \
+	$(MAKE) -k metal-floorplan-check metal-spares-check base-layers metal-regs-bench metal-regs-bench-bad metal-spare-timing metal-spares-picture metal-rerouted \
 	    metal-rerouted-bad || status=1; \
 	$(MAKE) -k -j 3 signoff-checks VARIANT=fast-narrow-metal SIGNOFF_CONFIG=signoff/bwm-fast-narrow-metal.toml \
 	    SIGNOFF_VARIANT=fast-narrow-metal || status=1; \
@@ -122,11 +122,30 @@ metal-regs-bench: metal-source
 	    grep -q "BENCH PASS" $(METAL_DIR)/regs_bench_$$seed.log || { echo "metal: FAIL, the register bench, seed $$seed"; exit 1; }; \
 	done
 
+# The same bench on a copy of the status register in which a clear wins over a set at one edge, which must
+# fail
+.PHONY: metal-regs-bench-bad
+METAL_BAD_DIR := $(METAL_DIR)/regs_bad
+metal-regs-bench-bad: metal-source
+	rm -rf $(METAL_BAD_DIR)
+	mkdir -p $(METAL_BAD_DIR)/rtl $(METAL_BAD_DIR)/tb
+	cp -r $(METAL_SOURCE)/sim $(METAL_BAD_DIR)/
+	cp $(METAL_SOURCE)/rtl/bwm_clock_gate.sv $(METAL_BAD_DIR)/rtl/
+	cp $(METAL_SOURCE)/tb/bwm_regs_tb.sv $(METAL_SOURCE)/tb/bwm_regs_tb.f $(METAL_BAD_DIR)/tb/
+	sed 's/(over_limit_status_q & ~over_limit_clear) | (over_limit_i & ~over_limit_prev_q)/(over_limit_status_q | (over_limit_i \& ~over_limit_prev_q)) \& ~over_limit_clear/' \
+	    $(METAL_SOURCE)/rtl/bwm_regs.sv > $(METAL_BAD_DIR)/rtl/bwm_regs.sv
+	! cmp -s $(METAL_SOURCE)/rtl/bwm_regs.sv $(METAL_BAD_DIR)/rtl/bwm_regs.sv
+	(cd $(METAL_BAD_DIR) && $(SIM) -f tb/bwm_regs_tb.f --top bwm_regs_tb --seed 1 +seed=1) > $(METAL_BAD_DIR)/run.log 2>&1 || true
+	if grep -q "BENCH PASS" $(METAL_BAD_DIR)/run.log || ! grep -q "BENCH FAIL" $(METAL_BAD_DIR)/run.log; then \
+	    tail -3 $(METAL_BAD_DIR)/run.log; echo "metal: FAIL, the register bench did not fail on a clear that wins"; exit 1; fi
+	grep -m 3 "ERROR\|BENCH FAIL" $(METAL_BAD_DIR)/run.log
+	@echo "metal: the register bench failed on a clear that wins, as it should"
+
 # Continuous integration: lock, design and bench of the changed RTL with its patched bench, the status
 # register's own bench, and the base-layer comparison's own test
 metal-ci: metal-source
 	signoff run signoff/bwm-fast-narrow-metal.toml --only lock,design,bench --out build/signoff/ci-metal
-	$(MAKE) metal-regs-bench
+	$(MAKE) metal-regs-bench metal-regs-bench-bad
 	$(MAKE) base-layers-test
 
 # Setup and hold through every spare that the change uses, at the slow and the fast corner

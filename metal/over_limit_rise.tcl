@@ -182,48 +182,6 @@ proc rise_gate {pin_sense flop_sense} {
     error "metal: no two-input gate for polarities $pin_sense $flop_sense"
 }
 
-# Set each status bit on a rise of its over-limit bit: a spare flip-flop keeps the bit of the previous edge,
-# and a spare gate forms the rise for the pins of the status register's next-state logic that read the bit
-for {set bit 0} {$bit < 16} {incr bit} {
-    set status [find_cell [format {u_regs.over_limit_status_q\[%d\]$_SDFF_PP0_} $bit]]
-    set source [find_cell [format {u_capture.over_limit_o\[%d\]$_SDFF_PP0_} $bit]]
-    set copies {}
-    foreach copy [signal_copies [[$source findITerm QN] getNet] 0] {
-        dict set copies [lindex $copy 0] [lindex $copy 1]
-    }
-    set pins {}
-    foreach iterm [fanin_pins [$status findITerm D] 4] {
-        set output [[[$iterm getInst] findITerm Y] getNet]
-        if {[dict exists $copies [$iterm getNet]] && ![dict exists $copies $output]} {
-            lappend pins $iterm
-        }
-    }
-    if {![llength $pins]} {
-        error "metal: no pin of status bit $bit reads its over-limit bit"
-    }
-    set anchor [centre [[lindex $pins 0] getInst]]
-    set feed [[lindex $pins 0] getNet]
-    set feed_sense [dict get $copies $feed]
-    set flop [take_spare sdff $anchor]
-    join_input $flop D $feed
-    set previous [[$flop findITerm QN] getNet]
-    lappend touched $previous
-    set gates {}
-    foreach iterm $pins {
-        set net [$iterm getNet]
-        if {![dict exists $gates $net]} {
-            set sense [dict get $copies $net]
-            set kind [rise_gate $sense $feed_sense]
-            set gate [take_spare $kind [centre [$iterm getInst]]]
-            join_input $gate A $net
-            join_input $gate B $previous
-            dict set gates $net [gate_output $gate]
-        }
-        move_load $iterm [dict get $gates $net]
-    }
-    puts "metal: status bit $bit, [llength $pins] set pins on [dict size $gates] nets, [$flop getName] keeps the bit"
-}
-
 # Give a net with a register's value, or its complement, near a point; a spare inverter makes a missing one
 proc register_copy {register polarity point} {
     set inst [find_cell $register]
@@ -262,6 +220,61 @@ proc nearest_net {names point} {
         }
     }
     return $best
+}
+
+# Set each status bit on a rise of its over-limit bit: a spare flip-flop keeps the bit of the previous edge,
+# cleared in a core reset, and a spare gate forms the rise for the pins of the status register's next-state
+# logic that read the bit. The core reset synchronizer's register holds the reset's complement.
+for {set bit 0} {$bit < 16} {incr bit} {
+    set status [find_cell [format {u_regs.over_limit_status_q\[%d\]$_SDFF_PP0_} $bit]]
+    set source [find_cell [format {u_capture.over_limit_o\[%d\]$_SDFF_PP0_} $bit]]
+    set copies {}
+    foreach copy [signal_copies [[$source findITerm QN] getNet] 0] {
+        dict set copies [lindex $copy 0] [lindex $copy 1]
+    }
+    set pins {}
+    foreach iterm [fanin_pins [$status findITerm D] 4] {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {[dict exists $copies [$iterm getNet]] && ![dict exists $copies $output]} {
+            lappend pins $iterm
+        }
+    }
+    if {![llength $pins]} {
+        error "metal: no pin of status bit $bit reads its over-limit bit"
+    }
+    set anchor [centre [[lindex $pins 0] getInst]]
+    set feed [[lindex $pins 0] getNet]
+    set feed_sense [dict get $copies $feed]
+    set flop [take_spare sdff $anchor]
+
+    # Clear the previous-edge bit in a core reset, as every register: force the stored copy to its value for
+    # an over-limit bit of 0
+    if {$feed_sense} {
+        set clear_gate [take_spare and2 [centre $flop]]
+        set level [register_copy {u_reset_core.stage_2$_SDFF_PP0_} 1 [centre $flop]]
+    } else {
+        set clear_gate [take_spare or2 [centre $flop]]
+        set level [register_copy {u_reset_core.stage_2$_SDFF_PP0_} 0 [centre $flop]]
+    }
+    join_input $clear_gate A $feed
+    join_input $clear_gate B $level
+    join_input $flop D [gate_output $clear_gate]
+    set previous [[$flop findITerm QN] getNet]
+    lappend touched $previous
+    set gates {}
+    foreach iterm $pins {
+        set net [$iterm getNet]
+        if {![dict exists $gates $net]} {
+            set sense [dict get $copies $net]
+            set kind [rise_gate $sense $feed_sense]
+            set gate [take_spare $kind [centre [$iterm getInst]]]
+            join_input $gate A $net
+            join_input $gate B $previous
+            dict set gates $net [gate_output $gate]
+        }
+        move_load $iterm [dict get $gates $net]
+    }
+    puts "metal: status bit $bit, [llength $pins] set pins on [dict size $gates] nets, [$flop getName] keeps the bit"
 }
 
 # Read MINOR 2 in BLOCK_ID: bit 13 gains the word-0 read select, gated by the core reset. Bit 12 loses it
