@@ -59,6 +59,21 @@ bwm-fast-narrow,setup_slack_ns,0.024726
 bwm-fast-narrow,synth_cells,58691
 bwm-fast-narrow,timed_endpoints,51140
 bwm-fast-narrow,wire_length_um,507295
+bwm-fast-narrow-spares,bench_cycles,7315
+bwm-fast-narrow-spares,bench_records_per_cycle,8
+bwm-fast-narrow-spares,cell_area_um2,10738.7
+bwm-fast-narrow-spares,core_area_um2,23283.1
+bwm-fast-narrow-spares,die_area_um2,24225.3
+bwm-fast-narrow-spares,excepted_endpoints,284
+bwm-fast-narrow-spares,exceptions,12
+bwm-fast-narrow-spares,hold_slack_ns,0.005767
+bwm-fast-narrow-spares,max_delays_ns,0.8333
+bwm-fast-narrow-spares,period_ns,0.8333
+bwm-fast-narrow-spares,power_mw,108.218
+bwm-fast-narrow-spares,setup_slack_ns,0.027316
+bwm-fast-narrow-spares,synth_cells,58691
+bwm-fast-narrow-spares,timed_endpoints,51360
+bwm-fast-narrow-spares,wire_length_um,512075
 bwm-narrow,bench_cycles,7287
 bwm-narrow,bench_records_per_cycle,8
 bwm-narrow,cell_area_um2,10541.7
