@@ -6,9 +6,10 @@ working concrete cases through it, and the table keeps each finding that
 held (R rows from the first reading, S rows from a second, T rows from the
 review of the signed-off layouts before release 1.0, U rows from the review
 of the release 1.1 plan, the over-limit interrupt ECO, and V rows from the
-review of the release 2.0 plan, the 1.2 GHz speed grade, and W rows from
+review of the release 2.0 plan, the 1.2 GHz speed grade, W rows from
 the review of the release 2.1 plan, that speed grade in the narrow
-outline).
+outline, and X rows from the review of the release 2.2 plan, the spare
+cells and the metal-only change).
 
 .. list-table::
    :header-rows: 1
@@ -367,3 +368,109 @@ outline).
        pin, the last at the band's east end (x = 192.62 um). The floorplan
        report lists 57 cells a stretch.
      - floorplan check and the floorplan log
+   * - X1
+     - The BLOCK_ID edit of the first mapping read wrong values. The decode
+       net picked for bit 13 matched the word-0 decode on 512 random words
+       but also read bit 30 of the timestamp and of ``TIME_HIGH``, and tying
+       off the word-0 pin of bit 12 left word 0 in the terms of words 1, 2
+       and 4, which synthesis had merged with it.
+     - high
+     - A decode net is kept only where it equals the decode over every
+       pattern of the signals that it depends on. Bit 12 holds the output
+       of the AND gate that takes the word-0 decode at 1 under the select.
+     - equivalence of the final netlist with the changed RTL, own and
+       sign-off (equiv, rtl), and the gate-level ``registers`` run
+       (runs/18, runs/19)
+   * - X2
+     - The first proof of the change was of another netlist. The make rule
+       kept an old netlist of a full layout of the changed RTL, because
+       ``-o`` on the final database stops make from writing it again.
+     - high
+     - A layout rebuild removes its netlist, DEF and parasitics first, and
+       the netlist is written from the final database alone.
+     - the proof's input holds the spare instances (runs/18)
+   * - X3
+     - The set and clear at one core edge can't be told apart at the ports,
+       whose write edge is free within a window, so a register in which a
+       clear wins passes the block's bench.
+     - medium
+     - A bench of the status register alone checks it edge by edge, and
+       ``make metal-regs-bench-bad`` requires it to fail on a copy in which
+       a clear wins.
+     - ``metal-regs-bench`` and its bad input in CI and make signoff
+   * - X4
+     - Spare flip-flops must be on ungated leaves and linked only between
+       flip-flops of their own clock, or a change that uses one adds a
+       clock change to a chain or stops with a clock gate.
+     - medium
+     - The insertion hangs each one on the nearest ungated leaf net of its
+       clock and links it ahead of a flip-flop of that clock whose
+       predecessor has the same clock.
+     - ``make spares-check`` (flip-flops rule) and the chain check on both
+       final layouts (runs/18)
+   * - X5
+     - A plain incremental route moves neighbours and clock trunks, which
+       the 2.1 layout's hold margin can't afford, and nothing checked that
+       only the touched nets changed.
+     - medium
+     - Every untouched net is held as special wiring in the route, and
+       ``make metal-rerouted`` requires the nets whose wiring changed to be
+       exactly the touched nets, with a bad input that leaves one off.
+     - ``metal-rerouted`` (95 of 95) and the hold figure of the change's
+       sign-off (runs/18)
+   * - X6
+     - The rebuild comparison hashes whole DEFs, whose first line names the
+       router's version, so a new version fails all six digests with the
+       layouts unchanged.
+     - low
+     - Kept, since every stage stamp takes in the version as well and a new
+       version rebuilds and must be judged again. The digests were written
+       from the 2.1 release run.
+     - ``make release-compare`` in make signoff (runs/19)
+   * - X7
+     - The base-layer comparison's test in CI runs on small files only, and
+       the check overlaps the sign-off command's frozen base layers.
+     - low
+     - The sign-off command judges the base layers, and the own check adds
+       the list of metal and via layers that differ, the masks that the
+       change needs. Its bad input on the real spare-cell GDS runs in make
+       signoff.
+     - ``base-layers-test`` in CI, ``base-layers`` and ``base-layers-bad``
+       in make signoff (runs/19)
+   * - X8
+     - The change's floorplan check called the 2.0 copy's script, which
+       knows no narrow outline, and the SLVT check read a DEF that the
+       change's flow did not write.
+     - medium
+     - Both read the narrow speed grade's scripts and the change's own final
+       DEF.
+     - own checks of the change's sign-off (runs/18)
+   * - X9
+     - The first RTL kept the previous-edge bits without a reset, against
+       the block's rule that every register has a synchronous reset.
+     - medium
+     - The register is cleared by the core reset, in the RTL and on spares.
+     - equivalence of the final netlist with the changed RTL
+   * - X10
+     - The hub region of the spare rule starts at x = 150 um, while the hub
+       fence of the floorplan starts at 176.4 um, so dense clusters stand
+       over tile 7.
+     - low
+     - Kept. The register, record and AXI4-Lite cells of the 2.1 layout
+       spread west of the fence to x = 155 um, and the rule follows where
+       they stand.
+     - ``make spares-check`` region table (runs/18)
+   * - X11
+     - Spares are taken nearest first, with no reach limit and no hold step
+       of their own, so a large change could take far spares or miss hold.
+     - low
+     - Open. The change took flip-flops up to 29.7 um away, and every path
+       through a used spare has at least the hold margin reported in
+       runs/18, so no spare buffer was needed.
+     - ``make metal-spare-timing`` (runs/18)
+   * - X12
+     - Nothing keeps a free spare's pins reachable by a later change, since
+       routed wires may cover them.
+     - low
+     - Open, written down in the README.
+     - none yet

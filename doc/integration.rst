@@ -404,6 +404,73 @@ release 2.0, and the note there on the requirements' 613 ps holds here: at
 541.6 ps) and the over-limit outputs would keep +11.7 ps (+83.1 ps), so
 confirm the budget with the fabric.
 
+Release 2.2
+-----------
+
+Release 2.2 has two layouts of the narrow speed grade, both with the
+outline, pins (pin shapes included), clocks, port budgets and limits of
+release 2.1:
+
+* The spare-cell layout (``bwm-fast-narrow-spares``) is the routed 2.1
+  layout with 1,195 spare cells in 40 clusters in its free sites. Its
+  function, registers and ``BLOCK_ID`` (0x4257_1110) are those of release
+  2.1, and no 2.1 cell moved. It is the base-mask set for changes in metal
+  alone (doc/specification.rst, section Spare cells (release 2.2)).
+* The metal-only change (``bwm-fast-narrow-metal``) sets bit m of
+  ``OVER_LIMIT_STATUS`` once for each rise of ``over_limit_o[m]``, so that
+  your driver gets one interrupt for each crossing of a limit and can clear
+  the bit while the monitor stays over it. ``BLOCK_ID`` reads 0x4257_2110
+  (``MINOR`` 2), and every other register, port, cycle and the interrupt
+  latency are as in release 2.1 (doc/interface.rst, section Over-limit
+  interrupt). A driver tells the two apart by ``MINOR``.
+
+Every base layer of the two GDS files is equal. The change needs new masks
+for 12 layers, M2 to M7 and V1 to V6. M1, V0, V7, M8 and M9 are unchanged
+(``make base-layers``, runs/18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - View
+     - Target
+     - Where it lands
+   * - spare-cell layout and views
+     - ``make spares-layout spares-views``
+     - ``build/bwm-fast-narrow-spares/final.def``, ``final.gds``,
+       ``6_final.spef`` and ``handoff/``
+   * - its sign-off with the own checks and the spare check
+     - ``make spares-signoff``
+     - ``build/signoff/bwm-fast-narrow-spares/`` and
+       ``runs/signoff/bwm-fast-narrow-spares_*.txt``
+   * - changed sources, model, bench and cases
+     - ``make metal-source``
+     - ``build/metal/src/``, the speed grade's copy with the patches of
+       metal/, and ``build/metal/design.json``
+   * - the change's layout and views
+     - ``make metal-layout metal-views``
+     - ``build/bwm-fast-narrow-metal/final.def``, ``final.gds``,
+       ``6_final.spef`` and ``handoff/``
+   * - its sign-off with the own checks, the base-layer comparison and the
+       nets rerouted
+     - ``make metal-signoff``
+     - ``build/signoff/bwm-fast-narrow-metal/`` and
+       ``runs/signoff/bwm-fast-narrow-metal_*.txt``
+   * - pins against 2.1 and against the spare-cell layout
+     - ``make spares-pin-compare metal-pin-compare``
+     - ``build/handoff_compare/spares/`` and ``build/handoff_compare/metal/``
+       (every pin shape unchanged)
+   * - DRC on the windows that no sign-off draw took
+     - ``make drc-standin VARIANT=fast-narrow-spares`` (or
+       ``fast-narrow-metal``)
+     - ``build/signoff/drc-standin-<variant>.txt``
+
+Use the views of the layout that you take. Their timing models, clock
+latency and power differ from those of release 2.1 by a few picoseconds and
+a fraction of a milliwatt (figures in runs/19_release_2_2.rst). The tap and
+over-limit budget is still 65 % of the period, and the note of release 2.1
+on the requirements' 613 ps holds for both layouts.
+
 Estimates
 ---------
 

@@ -1327,6 +1327,61 @@ placement and ran the rest of the flow again. Its routes crossed the 20 %
 reserve on one broadcast edge in two of three runs, and it moved every 2.1
 wire (runs/18_spares_and_metal_change.rst).
 
+Metal-only change (release 2.2)
+-------------------------------
+
+The change sets bit m of ``OVER_LIMIT_STATUS`` on a rise of
+``over_limit_o[m]`` and reads ``MINOR`` 2 in ``BLOCK_ID`` (interface page,
+section Over-limit interrupt). In the RTL (metal/rtl.patch) a new register
+``over_limit_prev_q`` keeps the over-limit bits of the previous core edge, on
+the ungated core clock and cleared by the core reset, and the set term
+becomes ``over_limit_i & ~over_limit_prev_q``. The status register's clock
+gate keeps its enable, because with the gate open and no rise and no clear
+the register holds.
+
+On the spare-cell layout the change is made by ``make metal-layout``
+(metal/over_limit_rise.tcl) on spares alone, every base layer as it was:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Logic
+     - Mapping
+     - Spares for 16 bits
+   * - ``over_limit_prev_q[m]``
+     - a spare flip-flop, already on an ungated leaf and in a chain, fed the
+       over-limit copy that the status logic reads
+     - 16 SDFHx1
+   * - its core reset
+     - OR2 (or AND2) of that copy with a nearby copy of the reset
+     - 16
+   * - the rise
+     - OR2 (or AND2, by the copy's polarity) of that copy with the spare's
+       QN, taking the status logic's pins off the copy
+     - 16
+   * - ``BLOCK_ID`` bit 13
+     - NOR2 of proven word-0 and block-read decodes gives the select, and an
+       AO21 adds it, under the reset, to the bit's next state
+     - NOR2, AO21
+   * - ``BLOCK_ID`` bit 12
+     - an OR2 holds the output of the AND gate that takes the word-0 decode
+       at 1 while the select is 1
+     - OR2
+
+Each spare is the nearest free one of its kind to the logic that it serves.
+The two decode nets are found by simulation of the spare-cell netlist and
+kept only where they are proven equal to the decode over every pattern of
+the signals that they depend on (metal/find_nets.py). Only the nets that the
+change touches are routed (``scripts/route_changed.tcl``). Every other net
+is held as special wiring that the router can neither rip up nor route
+around, and the final DEF takes the new wiring of the touched nets alone
+(``scripts/splice_def.py``). ``make metal-rerouted`` then compares every
+net of the two final layouts and requires the nets whose wiring changed to
+be exactly the touched nets. The final netlist is proven equal to the
+synthesis of the changed RTL, and ``make base-layers`` requires every base
+layer of the two GDS files to be equal.
+
 Verification
 ------------
 
@@ -1426,6 +1481,39 @@ folder that ``+cases`` names.
        after a reset of minimum length, and ``irq_o`` from the over-limit
        source alone
      - U3
+
+The metal-only change of release 2.2 keeps the twelve runs. Its bench,
+model and cases are patches in metal/, written from the interface page, and
+a bench of the status register alone (tb/bwm_regs_tb.sv) checks it edge by
+edge, where the ports leave a write's core edge free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Run
+     - What the release 2.2 change adds
+     - Review finding
+   * - ``limits``
+     - one rise of each monitor at a time, a clear wholly after every set
+       while all bits stay over (bits read 0, ``irq_o`` falls and stays low),
+       two rises of every bit between reads, and a clear swept across the
+       set edge, either outcome taken where the window holds it
+     - X3
+   * - ``registers``
+     - ``BLOCK_ID`` 0x4257_2110
+     - X1
+   * - ``reset_core``
+     - a core reset while the bit and ``over_limit_o[0]`` are 1, the bit 0
+       after it and set again at the next rise
+     -
+   * - ``bwm_regs_tb``
+     - the set at k+1 and not at k, a set and a clear at one edge leaving 1,
+       a clear one edge after the set leaving 0 while over, a second rise,
+       a one-edge pulse, byte strobes, the interrupt level, a core reset and
+       6,000 random edges; ``make metal-regs-bench-bad`` runs it on a copy in
+       which a clear wins and requires it to fail
+     - X3
 
 Sign-off runs the bench on the RTL and on the netlists from random start
 states, measures coverage and draws mutants. It also checks equivalence, the

@@ -24,3 +24,11 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 16_narrow_x10,baff5d1,final,19.7,0.0,5.8,0,0,10613.0,"release 2.1 first sign-off run: per-tap capture fences, gates hung by target, configuration registers padded by four sites, 20 % reserve; SIGNOFF PASS but chains 5.5 % apart and memory clock buffers at 133 ps of transition in the own checks"
 16_narrow_z3,e5a7a21,final,18.4,0.0,6.3,0,0,10594.7,"release 2.1 flow: per-tap capture fences, gates at their flip-flops' centre, root buffers below gates taken out where they drive leaf buffers, memory buffers within 40 um, chains balanced, padding six sites, 20 % reserve; the flow's own figures"
 17_release_2_1,4fe9001,sign-off,24.7,0.0,6.0,0,0,10594.7,"release 2.1: the 1.2 GHz speed grade in the narrow outline, every pin as in 1.1 narrow; SIGNOFF PASS with the release bars, 29 checks incl. record, for all six configurations in 3 h 35 min; own checks, equivalence, clock tree slew (53.7 ps worst of 75), DRC draws and the DRC stand-in on every undrawn window pass; 108.0 mW, IR 1.04 %"
+18_spares_s1,c9b2e71,cts,,,,,,,"spares created after the 2.1 global placement, 39 clusters, 1,170 spares; capture gates of taps 5 to 7 left driving four leaf buffers, 150.9 ps of clock transition on 14 pins"
+18_spares_s2,c9b2e71,route,,,,1,,,"root buffer kept where it drives more than one leaf; 1 edge over the 20 % reserve after repair, stopped"
+18_spares_s3,c9b2e71,final,21.7,0.0,5.4,0,0,10750.5,"broadcast clusters in every other tile's middle; spare check found a point 35.1 um from a full cluster at the east edge; the flow's own figures"
+18_spares_s4,c9b2e71,route,,,,1,,,"capture row to the east edge; 1 edge over the reserve at the first global route, stopped; the re-run flow dropped"
+18_spares_i1,7ecdc35,route,,,,,,,"spares inserted into the routed 2.1 database; 3 spare pins with no access point under held 2.1 wires (DRT-0073)"
+18_spares_i2,60977ad,sign-off,27.3,0.0,5.8,0,0,10738.7,"2.1 nets over new cells routed again (1,163); 1,195 spares in 40 clusters, 1.71 % of the logic cells, reach 28.2 um; record run SIGNOFF PASS, 29 checks; 108.2 mW, IR 1.04 %"
+18_metal_m2,7ecdc35,final,21.4,0.0,5.9,0,0,10738.7,"metal-only change on the spare-cell layout, 35 spares, 66 nets; BLOCK_ID edit wrong (review X1), proof of another netlist (X2); the flow's own figures"
+18_metal_m4,93221cc,sign-off,26.9,0.0,5.8,0,0,10738.7,"decode nets proven, bit 12 gate held under the select, previous-edge bits reset; 51 spares, 95 nets rerouted of 95 touched, 0 cells added, removed, resized or moved, base layers equal, 12 masks M2-M7 and V1-V6; record run SIGNOFF PASS, 29 checks; over-limit +67.2 ps"

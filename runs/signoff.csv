@@ -59,6 +59,21 @@ bwm-fast-narrow,setup_slack_ns,0.024726
 bwm-fast-narrow,synth_cells,58691
 bwm-fast-narrow,timed_endpoints,51140
 bwm-fast-narrow,wire_length_um,507295
+bwm-fast-narrow-metal,bench_cycles,7315
+bwm-fast-narrow-metal,bench_records_per_cycle,8
+bwm-fast-narrow-metal,cell_area_um2,10738.7
+bwm-fast-narrow-metal,core_area_um2,23283.1
+bwm-fast-narrow-metal,die_area_um2,24225.3
+bwm-fast-narrow-metal,excepted_endpoints,284
+bwm-fast-narrow-metal,exceptions,12
+bwm-fast-narrow-metal,hold_slack_ns,0.005767
+bwm-fast-narrow-metal,max_delays_ns,0.8333
+bwm-fast-narrow-metal,period_ns,0.8333
+bwm-fast-narrow-metal,power_mw,108.222
+bwm-fast-narrow-metal,setup_slack_ns,0.026887
+bwm-fast-narrow-metal,synth_cells,59326
+bwm-fast-narrow-metal,timed_endpoints,51392
+bwm-fast-narrow-metal,wire_length_um,512946
 bwm-fast-narrow-spares,bench_cycles,7315
 bwm-fast-narrow-spares,bench_records_per_cycle,8
 bwm-fast-narrow-spares,cell_area_um2,10738.7

@@ -1,0 +1,243 @@
+Release notes
+=============
+
+Every release of Loiblpass-BWM is one commit, signed off by a single
+``make signoff`` from a clean checkout with an empty build folder and the
+thread counts that the Makefile pins. The sign-off figures of all releases
+up to 2.1 are gathered in the last section, and the README holds those of
+the current ones.
+
+Release 2.2
+-----------
+
+Release 2.2 is commit FIGURE. It has two configurations on the narrow
+speed grade of release 2.1:
+
+* ``bwm-fast-narrow-spares``, the routed 2.1 layout with spare cells in
+  clusters on free sites, with no 2.1 cell moved or removed and only the new
+  and touched nets routed again (doc/specification.rst, section Spare cells
+  (release 2.2)).
+* ``bwm-fast-narrow-metal``, the metal-only change on that layout, which
+  sets each interrupt bit once for each crossing of the limit
+  (doc/interface.rst, section Over-limit interrupt). It adds, removes,
+  resizes and moves no cell, and the base-layer comparison
+  (checks/base_layers.py) holds every base layer to the spare-cell layout.
+
+``make signoff`` at FIGURE ran FIGURE and gave::
+
+   FIGURE
+
+The six earlier layouts came out FIGURE against runs/release_layouts.sha256.
+The figures are those of the record run (runs/19_release_2_2.rst): FIGURE.
+
+Release 2.1
+-----------
+
+Release 2.1 is commit 4fe9001 (tag v2.1), the 1.2 GHz speed grade of
+release 2.0 laid out in the narrow outline of release 1.1 from the 2.0
+netlist unchanged. Every pin stands where the 1.1 narrow layout has it
+(doc/specification.rst, section Narrow speed grade (release 2.1)). It has
+its own sign-off configuration (signoff/bwm-fast-narrow.toml), and the
+review of its plan is in doc/design_review.rst, rows W1 to W8.
+
+What changed against the 2.0 flow (runs/16_narrow_speed_grade.rst):
+
+* Each tap's capture flip-flops and clock gate stand together in a fence.
+  The gates take their clock 67 to 73 ps before the register mean at the
+  slow corner, where 2.0 had 94 to 130 ps and the 2.0 flow in the narrow
+  outline 97 to 121 ps. The tap valid enables have +66.1 ps (2.0: +33.1 ps).
+* The global route is back at the 20 % reserve of releases 1.0 and 1.1,
+  after padding the configuration registers took their bus off the tile
+  middles.
+* The chains count each synchronizer pair in its band (768 to 769 flip-flops).
+* The memory clock buffers hang no higher than a net whose driver is within
+  40 um of the pin.
+
+The record run (``make fast-narrow-signoff SIGNOFF_FLAGS=--record`` at
+e5a7a21) gave SIGNOFF PASS with 28 checks, and commit 27927a8 wrote its
+figures into runs/signoff.csv. The release run of 4fe9001 took 3 hours
+35 minutes (12,921 s), rebuilt releases 1.0, 1.1 and 2.0 and built 2.1
+(runs/17_release_2_1.rst)::
+
+   SIGNOFF PASS bwm-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bwm-narrow: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bwm-base-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bwm-narrow-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bwm-fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bwm-fast-narrow: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check passed in all six. The own checks, the clock tree slew
+check, the floorplan check and the DRC stand-in passed on all six final
+layouts, and all seven pin comparisons passed. The five layouts of releases
+1.0, 1.1 and 2.0 came out file for file as released, and that of 2.1 as in
+the record run. CI passed in 29 minutes beside it. The commits between
+4fe9001 and the start of release 2.2 changed only runs/, doc/, tb/pending
+and the README.
+
+The DRC stand-in (``make drc-standin``, checks/drc_standin.py) came with
+this release. The sign-off command's DRC check samples windows of the die,
+three draws a configuration, and in releases 1.0 to 2.0 no draw took the
+easternmost columns, which hold the record memories and the east pins. The
+stand-in runs the same deck on every window that no draw took, so in the
+2.1 release run every window of all six layouts was checked. It fails on an
+M2 spacing error planted in an east window (``make drc-standin-bad``). Like
+the sign-off check it does not see a 10 nm gap between two minimum-width M2
+wires, which no M2 spacing rule of the deck flags.
+
+Left open at this release:
+
+* The capture stage keeps 1,214 hold buffers on its tap port paths (2.0:
+  1,308, the 2.0 flow in the narrow outline: 1,344), with 4,357 hold
+  buffers in all (2.0: 4,696). The capture registers clock within 6 ps of
+  the mean, and to need no buffer they would have to clock about 30 ps
+  before it at the fast corner and 48 ps at the slow one, past the sign-off
+  bound of 41.7 ps on port registers. Split gates could not be proven equal
+  to the RTL, and gates hung higher did not hold once the placement changed.
+* With memory clock buffers hung no higher than 40 um from their pins, some
+  memories clock at the mean and 125 hold buffers end on memory inputs
+  (2.0: 4).
+* Gcell edges over the tap broadcast's compares stand a track from the 20 %
+  reserve, and small changes to the clock tree put one to four of them over
+  in the attempts.
+* At the requirements' 613 ps the tap inputs would miss by 6.0 ps
+  (doc/integration.rst, section Release 2.1).
+* The hand-off views were not read back into a top-level timing run.
+
+Release 2.0
+-----------
+
+Release 2.0 is commit 6917083 (tag v2.0), the 1.2 GHz speed grade of
+release 1.1 in the base outline. It keeps the function, registers and cycle
+behaviour at every port, runs ``clk_core_i`` at 833.3 ps, and has every pin
+where the 1.1 base layout has it (doc/specification.rst, section Speed
+grade (release 2.0)). It needs no RTL change. It has its own sign-off
+configuration (signoff/bwm-fast.toml), and the review of its plan is in
+doc/design_review.rst, rows V1 to V9.
+
+Its clocking feeds the memory clock pins earlier and gives each tap's valid
+flip-flop its own port buffer. That designed the hold buffers of the bank
+loop and of the tap input paths out at their hold checks
+(runs/14_speed_grade.rst).
+
+The record run (``make fast-signoff SIGNOFF_FLAGS=--record`` at adbb8b8)
+gave SIGNOFF PASS with 28 checks in 31 minutes, and commit 3bbbfd3 wrote
+its figures into runs/signoff.csv. The release run of 6917083 took 2 hours
+30 minutes (9,024 s) for five configurations (runs/15_release_2_0.rst)::
+
+   SIGNOFF PASS bwm-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bwm-narrow: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bwm-base-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bwm-narrow-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bwm-fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check and pin comparison passed, and the 1.0 and 1.1 layouts came
+out file for file as released. CI passed in 34 minutes beside it.
+
+Left open at this release:
+
+* The worst paths are the tap inputs into the capture clock gates
+  (+33.2 ps) and the tap broadcast into the filters' address compares, which
+  stay ripple chains. Trees were tried and cost 5,800 cells and routing
+  overflow.
+* The capture data flip-flops carry four or five hold buffers on their port
+  paths, with 40 ps or more of setup slack.
+* The global route keeps a reserve of 15 % (10 % on M4), against 20 % in
+  releases 1.0 and 1.1.
+* The fabric gets 71.6 ps less outside the block on the taps and over-limit
+  bits (65 % of the shorter period).
+* There is no narrow revision (release 2.1 added it), and ``BLOCK_ID``
+  reads as in release 1.1.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 41508a0 (tag v1.1). It adds the over-limit interrupt
+to both revisions of release 1.0 as an ECO on their routed layouts, which
+moved, removed and resized no 1.0 cell (doc/specification.rst, section
+Over-limit interrupt (release 1.1)). The RTL, model, bench and case changes
+are patches in eco/. Its review is in doc/design_review.rst, rows U1 to U5,
+and it has its own sign-off configuration (signoff/bwm-eco.toml), which
+freezes the ports, pins, outline, placement and clock tree of 1.0.
+
+.. csv-table:: ECO figures against their bounds
+   :header: "Figure", "Bound", "Base", "Narrow"
+
+   "cells added", "600", "288", "276"
+   "cells moved, removed, resized", "0", "0, 0, 0", "0, 0, 0"
+   "nets rerouted", "1,000", "389", "405"
+
+The record run at 3efc40c gave SIGNOFF PASS for both configurations. The
+release run of 41508a0 took 2 hours 10 minutes (7,772 s)
+(runs/13_release_1_1.rst)::
+
+   SIGNOFF PASS bwm-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bwm-narrow: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   pin comparison PASS: 764 pins, 0 of 5 rules broken
+   SIGNOFF PASS bwm-base-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   pin comparison PASS: 764 pins, 0 of 5 rules broken
+   SIGNOFF PASS bwm-narrow-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   pin comparison PASS: 764 pins, 0 of 5 rules broken
+   pin comparison PASS: 764 pins, 0 of 5 rules broken
+
+The final netlist of each revision was proven equal to the patched RTL.
+From this release on, runs/signoff/ holds excerpts of every configuration:
+the worst path of each mode and the tap input and over-limit output paths,
+the drop of each rail, the power, the clock tree slew, the DRC draws and
+the pin comparisons.
+
+The record read check of the 1.1 bench's ``reset_sys`` run needs reads that
+fall inside the record writer's burst, so a change of the slave's latency
+would fail it on a correct design.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 3c7b4c5 (tag v1.0), the block at 1.06 GHz in two
+revisions, the base outline (``bwm-base``) and the narrow outline
+(``bwm-narrow``). The release run took 51 minutes (runs/12_release.rst)::
+
+   SIGNOFF PASS bwm-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bwm-narrow: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   pin comparison PASS: 764 pins, 0 of 5 rules broken
+
+The narrow revision has the thinnest hold slack of any release, +3.4 ps,
+which release 1.1 kept. The plan's "about 50,000" placed cells was an
+estimate. The block has 62,603 and 62,521 placed cells and 68,629 and
+67,877 in the final layouts, and the specification corrects the estimate
+(section Size). It is not a miss, so it has no pending row.
+
+Figures of releases 1.0 to 2.1
+------------------------------
+
+Base 1.0 and narrow 1.0 come from runs/12_release.rst, base 1.1 and narrow
+1.1 from runs/13_release_1_1.rst, 2.0 from runs/15_release_2_0.rst, and 2.1
+from the record run of e5a7a21, which the release run gave again
+(runs/17_release_2_1.rst).
+
+.. csv-table::
+   :header: "Target", "Specification", "Base 1.0", "Base 1.1", "2.0", "Narrow 1.0", "Narrow 1.1", "2.1"
+
+   "records taken per cycle", "8", "8", "8", "8", "8", "8", "8"
+   "setup, slow corner, both modes, extracted", "no violation, 28 ps uncertainty, 5 % OCV", "+28.2 ps", "+28.2 ps", "+33.2 ps at 833.3 ps", "+45.7 ps", "+44.7 ps", "+24.7 ps at 833.3 ps"
+   "hold, fast corner, both modes", "no violation, 8 ps uncertainty", "+5.7 ps", "+5.5 ps", "+5.8 ps", "+3.4 ps", "+3.4 ps", "+6.0 ps"
+   "tap input, over-limit output, port registers from the mean", "65 % of the period outside the block", "+42.5 ps, +144.2 ps, 6.1 ps", "+42.6 ps, +140.7 ps, 6.2 ps", "+33.2 ps, +99.2 ps, 14.7 ps (at 541.6 ps)", "+45.7 ps, +140.5 ps, 8.5 ps", "+44.7 ps, +137.2 ps, 8.4 ps", "+65.4 ps, +83.1 ps, 6.2 ps (at 541.6 ps)"
+   "AXI4-Lite and interrupt budgets", "850 ps", "met", "met", "met", "met", "met", "met"
+   "clock transition, every clock tree pin, three corners, both modes", "75 ps", "57.9 ps (slow)", "57.9 ps (slow)", "57.6 ps (slow)", "56.1 ps (slow)", "56.1 ps (slow)", "53.7 ps (slow)"
+   "clock pin slew, typical corner", "60 ps", "31.0 ps", "31.0 ps", "29.7 ps", "24.1 ps", "33.3 ps", "30.0 ps"
+   "SLVT share", "at most 25 %", "1.7 % of 68,629 cells", "1.7 % of 68,917 cells", "7.0 % of 68,866 cells", "1.1 % of 67,877 cells", "1.1 % of 68,153 cells", "7.8 % of 68,808 cells"
+   "outline", "2:1 at 51 %, die 25,800 to 26,400 um2; narrow 55 %, same height", "core 224.100 x 112.050 um, die 26,088 um2, 50.91 %", "the same outline, 51.06 %", "the base outline, 51.24 %", "core 207.792 x 112.050 um, 54.90 %", "the same outline, 55.07 %", "the 1.1 narrow outline, 55.26 %"
+   "pins", "sides, eastern tenth; narrow keeps north, south and west", "pass", "pass, every pin as in 1.0", "pass, every pin as in 1.1 base", "pass, 729 pins in place, 33 east pins moved in order", "pass, every pin as in 1.0", "pass, every pin as in 1.1 narrow; against 2.0, 729 in place, 33 east pins in order"
+   "routing layers", "signals M1 to M7, M8 and M9 for supply", "signals M2 to M7", "signals M2 to M7", "signals M2 to M7", "signals M2 to M7", "signals M2 to M7", "signals M2 to M7"
+   "power, typical corner, workload run", "estimate", "98.0 mW", "98.0 mW", "108.9 mW", "99.3 mW", "99.3 mW", "108.0 mW"
+   "static IR drop, worst rail", "3 %", "0.98 % (6.9 mV)", "0.98 % (6.9 mV)", "1.09 % (7.6 mV)", "0.97 % (6.8 mV)", "0.97 % (6.8 mV)", "1.04 % (7.3 mV)"
+   "DRC, LVS, routing", "no class of error beyond a stock block's", "pass; DRC on 126 of 276 windows in three draws", "pass; the same windows", "pass; DRC on 130 of 276 windows in three draws", "pass; DRC on 120 of 264 windows in three draws", "pass; the same windows", "pass; DRC on 123 of 264 windows in three draws, and the stand-in on the rest"
+   "scan chains", "16, lengths within 5 %", "758 to 775", "758 to 775", "758 to 778", "754 to 779", "762 to 779", "768 to 769"
+   "coverage, lines and branches", "90 %", "100 %, 100 %", "100 %, 100 %", "100 %, 100 %", "100 %, 100 %", "100 %, 100 %", "100 %, 100 %"
+   "mutants caught", "26 of 30, 14 of 20", "29 of 30, 20 of 20", "29 of 30, 20 of 20", "29 of 30, 20 of 20", "29 of 30, 20 of 20", "29 of 30, 20 of 20", "29 of 30, 20 of 20"
+   "final netlist equal to the RTL", "proved", "equiv and rtl pass", "equiv, rtl and own step pass (patched RTL)", "equiv, rtl and own step pass", "equiv and rtl pass", "equiv, rtl and own step pass (patched RTL)", "equiv, rtl and own step pass"
+   "ECO: cells added; moved, removed, resized; nets rerouted", "at most 600; 0; at most 1,000", "no ECO", "288; 0, 0, 0; 389", "no ECO, a new layout", "no ECO", "276; 0, 0, 0; 405", "no ECO, a new layout"
+   "cells: synthesized, placed, final", "about 50,000 placed", "57,933, 62,603, 68,629", "58,283 (patched RTL), 68,917 final", "58,691, 63,574, 68,866", "57,933, 62,521, 67,877", "58,283, 68,153 final", "58,691 (the 2.0 netlist), 63,578, 68,808"
+
+Every scan chain shifts in every configuration. The 2.0 hold buffers are
+1,308 at the tap capture, 4 on memory inputs and 3,384 elsewhere, and those
+of 2.1 are 1,214, 125 and 3,018.
