@@ -10,7 +10,7 @@ the current ones.
 Release 2.2
 -----------
 
-Release 2.2 is commit FIGURE. It has two configurations on the narrow
+Release 2.2 is commit aa08f25 (tag v2.2). It has two configurations on the narrow
 speed grade of release 2.1:
 
 * ``bwm-fast-narrow-spares``, the routed 2.1 layout with spare cells in
@@ -23,12 +23,21 @@ speed grade of release 2.1:
   resizes and moves no cell, and the base-layer comparison
   (checks/base_layers.py) holds every base layer to the spare-cell layout.
 
-``make signoff`` at FIGURE ran FIGURE and gave::
+``make signoff`` at aa08f25 ran 1 hour 45 minutes from a clean checkout and
+gave, with the release bars and the record check (runs/19_release_2_2.rst)::
 
-   FIGURE
+   SIGNOFF PASS bwm-fast-narrow-spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bwm-fast-narrow-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The six earlier layouts came out FIGURE against runs/release_layouts.sha256.
-The figures are those of the record run (runs/19_release_2_2.rst): FIGURE.
+The six earlier layouts came out byte for byte as released against
+runs/release_layouts.sha256. The figures are those of the record runs
+(runs/18_spares_and_metal_change.rst): setup +27.3 and +26.9 ps, hold +5.8
+ps in both, tap input +65.2 and +62.5 ps, over-limit output +79.2 and +67.2
+ps, 108.2 mW and an IR drop of 0.94 % and 1.04 % in both. The spare-cell
+layout holds 1,195 spares in 40 clusters, 1.71 % of the logic cells, within
+28.2 um of every point of the core. The change used 51 of them, rerouted
+the 95 nets that it touched and no other, and needs new masks for M2 to M7
+and V1 to V6, every base layer unchanged.
 
 Release 2.1
 -----------

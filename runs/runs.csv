@@ -32,3 +32,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 18_spares_i2,60977ad,sign-off,27.3,0.0,5.8,0,0,10738.7,"2.1 nets over new cells routed again (1,163); 1,195 spares in 40 clusters, 1.71 % of the logic cells, reach 28.2 um; record run SIGNOFF PASS, 29 checks; 108.2 mW, IR 1.04 %"
 18_metal_m2,7ecdc35,final,21.4,0.0,5.9,0,0,10738.7,"metal-only change on the spare-cell layout, 35 spares, 66 nets; BLOCK_ID edit wrong (review X1), proof of another netlist (X2); the flow's own figures"
 18_metal_m4,93221cc,sign-off,26.9,0.0,5.8,0,0,10738.7,"decode nets proven, bit 12 gate held under the select, previous-edge bits reset; 51 spares, 95 nets rerouted of 95 touched, 0 cells added, removed, resized or moved, base layers equal, 12 masks M2-M7 and V1-V6; record run SIGNOFF PASS, 29 checks; over-limit +67.2 ps"
+19_release_2_2,aa08f25,sign-off,26.9,0.0,5.8,0,0,10738.7,"release 2.2: make signoff from a clean checkout in 1 h 45 min; six earlier layouts byte-identical to their releases; SIGNOFF PASS with the release bars and the record check (30 checks) for the spare-cell layout and the metal-only change, final DEFs identical to the record runs; own checks, equivalence, spare check, nets rerouted 95 of 95, base layers equal, DRC stand-in pass on both; CI 44 min"
