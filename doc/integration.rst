@@ -467,7 +467,7 @@ for 12 layers, M2 to M7 and V1 to V6. M1, V0, V7, M8 and M9 are unchanged
 
 Use the views of the layout that you take. Their timing models, clock
 latency and power differ from those of release 2.1 by a few picoseconds and
-a fraction of a milliwatt (figures in runs/19_release_2_2.rst). The tap and
+a fraction of a milliwatt (figures in runs/18_spares_and_metal_change.rst). The tap and
 over-limit budget is still 65 % of the period, and the note of release 2.1
 on the requirements' 613 ps holds for both layouts.
 
