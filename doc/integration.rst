@@ -468,8 +468,13 @@ for 12 layers, M2 to M7 and V1 to V6. M1, V0, V7, M8 and M9 are unchanged
 Use the views of the layout that you take. Their timing models, clock
 latency and power differ from those of release 2.1 by a few picoseconds and
 a fraction of a milliwatt (figures in runs/18_spares_and_metal_change.rst). The tap and
-over-limit budget is still 65 % of the period, and the note of release 2.1
-on the requirements' 613 ps holds for both layouts.
+over-limit budget is still 65 % of the period (541.6 ps). At the
+requirements' 613 ps, 71.4 ps less would be left inside the block. The
+spare-cell layout's tap inputs would then miss by 6.2 ps and its over-limit
+outputs keep +7.8 ps. The metal-only change's tap inputs would miss by 8.9
+ps, and its over-limit outputs by 4.2 ps, since the change loads the
+over-limit nets of bits 11 to 15. Confirm the budget with the fabric before
+you take either layout.
 
 Estimates
 ---------
