@@ -1382,6 +1382,111 @@ be exactly the touched nets. The final netlist is proven equal to the
 synthesis of the changed RTL, and ``make base-layers`` requires every base
 layer of the two GDS files to be equal.
 
+Memory clock gating (release 2.3)
+---------------------------------
+
+Release 2.3 is a new base-layer revision of the narrow speed grade with the
+release 2.2 function, in which each memory clock pin is gated by the
+accesses that it serves. Its limits are those of release 2.1 with a goal of
+at most 75.0 mW on the whole workload run
+(signoff/bwm-fast-narrow-lowpower.limits.toml). The RTL is the speed
+grade's with the 2.2 change's patch (metal/rtl.patch) and the patch of
+lowpower/rtl.patch. The build copies the narrow speed grade's tree and
+applies both (``make lowpower-source``).
+
+Why
+~~~
+
+The 2.2 power report (typical corner, workload run, sign-off run of the
+metal-only change at aa08f25) reads 108.2 mW, of which the macros draw
+81.4 mW. The macros' Liberty gives 1.345 pJ on each edge of each clock pin,
+whatever the enables are, which is 3.23 mW a pin at 1.2 GHz and 58.1 mW for
+the 18 pins: 51.7 mW on the 16 pins of the eight bank memories and 6.5 mW on
+the two record memories. The other 22 mW is the fixed macro power of section
+Power grid, which no design change moves. In 2.2 every bank memory takes
+both clock pins on every core edge, with ``ren_in`` and ``wen_in`` tied to
+1, and the record memories take every edge, though they are accessed only
+when a record is written or read.
+
+Rules
+~~~~~
+
+Every count, stale word, register, port and cycle stays as in release 2.2.
+``BLOCK_ID`` reads 0x4257_2110, since it names the programming model, which
+does not change (interface page, section Block registers).
+
+In the bank, drain d is the one whose registers (``drain_monitor``,
+``drain_bucket``, ``drain_bytes``, ``drain_requests``) hold it in cycle j.
+Its read is registered by the memory at the edge that ends cycle j, and its
+write, if any, at the edge after.
+
+* **Empty drain.** A drain is empty when both its byte and its request count
+  are 0. An empty drain is skipped, unless it is the monitor's first update
+  of the bucket (its bucket differs from ``last_bucket`` of its monitor),
+  which restarts the word at 0 and is performed. ``last_bucket`` follows
+  every drain, skipped or not.
+* **Skipped drain.** A skipped drain is a bubble: it writes nothing, marks
+  nothing valid and loads no forward word (``written_word`` keeps its
+  value). It still hands the roller its update, which adds 0, as in 2.2.
+* **Forward.** A performed drain that is not a first update forwards from
+  ``written_word`` when its word is the word of the previous performed
+  update: the update in the bank in cycle j if that one is performed, else
+  the last performed update before it (``performed_address``). Otherwise it
+  reads the memory. The last write to its word then came from an update at
+  least two drains earlier, so the memory holds it at the read.
+* **Valid.** A word is marked valid only by a performed write. The valid
+  vector is cleared by the core reset. A word that is not valid reads as 0,
+  as in 2.2, so the memory needs no clearing and no result depends on its
+  contents after power-up.
+* **Read clock.** A bank memory's read clock (``rclk``) opens at the edge
+  that ends cycle j only when drain d's read is used: d's word is valid, and
+  d is a first update (which takes the stale word) or a performed drain
+  that does not forward. This is the D input of ``take_memory`` or
+  ``take_stale``.
+* **Write clock.** A bank memory's write clock (``wclk``) opens only for a
+  performed update: at the edge that ends cycle j+1 when d is performed
+  (``update_performed`` in cycle j+1).
+* **Record memories.** Each record memory's clock (``clk``) opens only in
+  the cycles of its ``ce_in`` (``ram_enable``: a record write or a word-0
+  record read).
+* **Gates.** Each memory clock pin sits behind its own clock gate, the
+  project's wrapper ``bwm_clock_gate`` (an ``ICGx1``), with ``scan_en_i``
+  as its test enable. Each gate is also enabled while the core reset is
+  asserted (plan review R5), so that a memory sees every edge during the
+  reset, as every gated register does. The memories' own enables
+  (``ren_in``, ``wen_in``, ``ce_in``, ``we_in``) stay as in 2.2.
+* **Enables.** Every enable comes from registers through a shallow decode:
+  the empty compare of the drain registers (18 bits), the first-update
+  compare (5 bits), the forward compare (6 bits, behind a 2:1 select of
+  registered addresses) and the valid bit of the drain's word (a 64:1
+  select on the drain registers), or a register alone (write clock), or the
+  record memory's enable (two levels). No enable takes the sum of the add,
+  since the memory clocks, and so the gates, take their edge before the
+  register mean (section Clocking of the speed grade).
+
+The model counts on tests/cases/workload.txt (``make lowpower-memory-use``)
+give the share of cycles in which each clock is open; runs/20 has them
+beside the shares measured on the sign-off run's activity.
+
+Clock tree
+~~~~~~~~~~
+
+Each memory clock gate takes the place of its pin's own buffer of release
+2.1: it is fed from the clock net three levels above the nearest leaf (or
+lower, where a net farther up has its driver more than 40 um away), at the
+pin, with a bank memory's read and write gates on the same net. Where the
+gate alone would break the clock transition limit at the pin, a buffer
+follows the gate. The gates' clock pins are taken off the clock before the
+tree is built, as the memory pins were in 2.1, and hung on it after.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+From the 2.2 report and the model's shares: record memories −6.3 mW, bank
+reads −23 mW, bank writes −13 mW, and the gates and enables +1 mW, which
+gives about 67 mW against the goal of 75.0 mW. The sign-off figures are in
+runs/20.
+
 Verification
 ------------
 
