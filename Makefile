@@ -26,6 +26,7 @@ include eco/eco.mk
 -include fast-narrow/fast-narrow.mk
 -include spares/spares.mk
 -include metal/metal.mk
+-include lowpower/lowpower.mk
 include scripts/reports.mk
 
 .PHONY: synth equivalence-synth FORCE

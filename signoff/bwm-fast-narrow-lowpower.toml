@@ -1,0 +1,41 @@
+include = ["signoff/bwm-fast-narrow-lowpower.limits.toml", "signoff/bwm-narrow.outline.toml", "signoff/bwm-common.toml"]
+name = "bwm-fast-narrow-lowpower"
+design = "build/lowpower/design.json"
+
+# The build names the low-power revision as a variant of its own
+[vars]
+variant = "fast-narrow-lowpower"
+
+# Release 2.3, the low-power revision: the narrow speed grade's copy with the 2.2 change's RTL and the memory
+# clock gates of lowpower/, laid out by the narrow speed grade's floorplan and flow, with the spares of the
+# spare rule in the routed layout
+[files]
+synth = "build/bwm-fast-narrow-lowpower/synth.v"
+def = "build/bwm-fast-narrow-lowpower/final.def"
+gds = "build/bwm-fast-narrow-lowpower/final.gds"
+
+# Modes, with the copy's constraints at 833.3 ps
+[[mode]]
+name = "func"
+sdc = ["build/lowpower/src/constraints/bwm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/lowpower/src/constraints/bwm_shift.sdc"]
+
+# Functional ports keep their budgets in shift, 65% of the 833.3 ps core period
+[[timing.port]]
+name = "tap_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5416]
+
+[[timing.port]]
+name = "over_limit_o*"
+modes = ["shift"]
+output_ns = [0.0, 0.5416]
+
+# The status register's own bench, where a set and a clear meet at an exact edge
+[[extra_bench]]
+top = "bwm_regs_tb"
+files = ["build/lowpower/src/tb/bwm_regs_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
