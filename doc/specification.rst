@@ -1434,7 +1434,14 @@ write, if any, at the edge after.
   the last performed update before it (``performed_address``). Otherwise it
   reads the memory. The last write to its word then came from an update at
   least two drains earlier, so the memory holds it at the read.
-* **Valid.** A word is marked valid only by a performed write. The valid
+* **Write.** A performed update d is written to the memory unless the next
+  drain (d+1) is performed and is of the same word. That drain forwards d's
+  sum from ``written_word`` and writes its own, so a monitor's run of
+  updates to one word writes the memory once, at the run's last update. A
+  skipped drain d+1 takes nothing over, so d is then written. The last
+  performed update of a word is therefore always written, and a read of the
+  word, which follows a performed update of another word, sees it.
+* **Valid.** A word is marked valid only by a write to the memory. The valid
   vector is cleared by the core reset. A word that is not valid reads as 0,
   as in 2.2, so the memory needs no clearing and no result depends on its
   contents after power-up.
@@ -1444,8 +1451,9 @@ write, if any, at the edge after.
   that does not forward. This is the D input of ``take_memory`` or
   ``take_stale``.
 * **Write clock.** A bank memory's write clock (``wclk``) opens only for a
-  performed update: at the edge that ends cycle j+1 when d is performed
-  (``update_performed`` in cycle j+1).
+  write: at the edge that ends cycle j+1 when d is performed and drain d+1,
+  in the drain registers in cycle j+1, is not a performed drain of d's word
+  (``write_used``).
 * **Record memories.** Each record memory's clock (``clk``) opens only in
   the cycles of its ``ce_in`` (``ram_enable``: a record write or a word-0
   record read).
@@ -1459,8 +1467,9 @@ write, if any, at the edge after.
   the empty compare of the drain registers (18 bits), the first-update
   compare (5 bits), the forward compare (6 bits, behind a 2:1 select of
   registered addresses) and the valid bit of the drain's word (a 64:1
-  select on the drain registers), or a register alone (write clock), or the
-  record memory's enable (two levels). No enable takes the sum of the add,
+  select on the drain registers) for the read clock, the same compares and
+  ``update_performed`` for the write clock, and the record memory's enable
+  (two levels). No enable takes the sum of the add,
   since the memory clocks, and so the gates, take their edge before the
   register mean (section Clocking of the speed grade).
 
@@ -1471,21 +1480,39 @@ beside the shares measured on the sign-off run's activity.
 Clock tree
 ~~~~~~~~~~
 
-Each memory clock gate takes the place of its pin's own buffer of release
-2.1: it is fed from the clock net three levels above the nearest leaf (or
-lower, where a net farther up has its driver more than 40 um away), at the
-pin, with a bank memory's read and write gates on the same net. Where the
-gate alone would break the clock transition limit at the pin, a buffer
-follows the gate. The gates' clock pins are taken off the clock before the
-tree is built, as the memory pins were in 2.1, and hung on it after.
+Release 2.1 fed a buffer at each memory clock pin from the clock net three
+levels above the nearest leaf, or lower where a net farther up has its
+driver more than 40 um from the pin. A gate in that buffer's place came out
+30 to 55 ps later than 2.1 at the slow corner, since a gate is slower than a
+buffer, and 205 hold buffers then ended on memory inputs against 2.1's 125.
+Instead, both gates of a memory stand beside the tree buffer that drives the
+net from which 2.1 fed the pin, and take that buffer's own input net, so
+that each gate stands in for one tree buffer. A BUFx12f at each pin, as in
+2.1, drives the pin from the gate. The gates are ICGx5 cells, which drive
+the wire to the pin's buffer (up to 60 um, so the reach for the gates is 60
+um) within the transition limit. Each gate's clock pin loads its net as
+much as a tree buffer does, and the nets that fed four memories' gates
+reached 80 ps of transition, so the driver of each net that feeds gates is
+upsized to BUFx24, whose input load is that of a BUFx12f. A memory's read
+and write gates share their net, their cell and the buffer type at the pin,
+so the bank loop from the read clock to the write clock keeps its budget.
+The gates' clock pins are taken off the clock before the tree is built, as
+the memory pins were in 2.1, and hung on it after.
 
 Power estimate
 ~~~~~~~~~~~~~~
 
 From the 2.2 report and the model's shares: record memories −6.3 mW, bank
-reads −23 mW, bank writes −13 mW, and the gates and enables +1 mW, which
-gives about 67 mW against the goal of 75.0 mW. The sign-off figures are in
-runs/20.
+reads −23 mW, and the gates and enables +1 mW. A write for every performed
+update would save 13 mW on the whole run but only 6.5 to 8.6 mW while the
+taps are busy, where 58 to 99 % of the drains are performed. That gives
+about 67 mW on the whole run, against the goal of 75.0 mW, and about 78 mW
+in the traffic window (2.2: 113.0 mW there). With one write for a run of
+updates to one word, the write clocks are open in 10 to 16 % of the run's
+cycles and 13 to 22 % of the window's (model counts), which gives about 57
+mW on the whole run and about 64 mW in the traffic window. All power
+figures rest on the macros' typical views and are estimates. The
+sign-off figures are in runs/20.
 
 Verification
 ------------
