@@ -38,7 +38,47 @@ foreach {label pattern} {"bank read data" gen_tile*u_macro/rdata_out* "record re
     puts [format "memory timing %s: from %-18s setup %7.1f ps, hold %7.1f ps" $corner $label [expr {$setup}] [expr {$hold}]]
 }
 
-# Hold buffers, and those that drive a memory input
+# The bank loop, from the read data through the add into the write data
+set loop_from [get_pins gen_tile*u_macro/rdata_out*]
+set loop_to [get_pins gen_tile*u_macro/wdata_in*]
+set setup [get_property [lindex [find_timing_paths -path_delay max -through $loop_from -to $loop_to] 0] slack]
+set hold [get_property [lindex [find_timing_paths -path_delay min -through $loop_from -to $loop_to] 0] slack]
+puts [format "memory timing %s: bank loop, read data to write data setup %7.1f ps, hold %7.1f ps" $corner \
+    [expr {$setup}] [expr {$hold}]]
+
+# Enables of the clock gates that drive memory clock pins, where the layout has them
+set gate_enables {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+        set frontier [list [$iterm getNet]]
+        while {[llength $frontier]} {
+            set net [lindex $frontier 0]
+            set frontier [lrange $frontier 1 end]
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set driver_inst [$driver getInst]
+                if {[string match ICG* [[$driver_inst getMaster] getName]]} {
+                    lappend gate_enables [sta::db_to_sta_pin [$driver_inst findITerm ENA]]
+                } elseif {[string match clkbuf_memory_* [$driver_inst getName]]} {
+                    lappend frontier [[$driver_inst findITerm A] getNet]
+                }
+            }
+        }
+    }
+}
+if {[llength $gate_enables]} {
+    set setup_path [lindex [find_timing_paths -path_delay max -to $gate_enables] 0]
+    set hold_path [lindex [find_timing_paths -path_delay min -to $gate_enables] 0]
+    puts [format "memory timing %s: %d memory clock gate enables setup %7.1f ps at %s, hold %7.1f ps" $corner \
+        [llength $gate_enables] [get_property $setup_path slack] [get_full_name [get_property $setup_path endpoint]] \
+        [get_property $hold_path slack]]
+} else {
+    puts "memory timing $corner: no memory clock gates"
+}
+
+# Hold buffers, those that drive a memory input, and those whose chain ends on one
 set holds 0
 set at_memory 0
 foreach inst [$block getInsts] {
@@ -51,4 +91,26 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "memory timing $corner: $holds hold buffers, $at_memory of them at memory inputs"
+set on_memory_chains 0
+foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    set frontier [list [[$inst findITerm Y] getNet]]
+    set seen {}
+    set on_memory 0
+    while {[llength $frontier] && !$on_memory} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set load [$iterm getInst]
+            if {[[$load getMaster] isBlock]} {
+                set on_memory 1
+            } elseif {[string match hold* [$load getName]] && [$load getName] ni $seen} {
+                lappend seen [$load getName]
+                lappend frontier [[$load findITerm Y] getNet]
+            }
+        }
+    }
+    incr on_memory_chains $on_memory
+}
+puts "memory timing $corner: $holds hold buffers, $at_memory of them at memory inputs, $on_memory_chains on chains to memory inputs"
