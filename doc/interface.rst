@@ -240,6 +240,13 @@ each crossing and can clear the bit while the monitor stays over its limit:
 Every other register, port and cycle is as in release 2.1, and so is the
 interrupt latency given below.
 
+Release 2.3 behaves as the metal-only change of release 2.2 at every port
+and register and in every cycle. It gates the memory clocks by their
+accesses, which is seen only in power (specification, section Memory clock
+gating). Its ``BLOCK_ID`` reads 0x4257_2110, because ``BLOCK_ID`` names the
+programming model, which release 2.3 does not change, so software and the
+2.2 testbench take the two releases alike.
+
 The interrupt level is the OR of every bit of ``IRQ_STATUS`` AND
 ``IRQ_ENABLE`` and of ``OVER_LIMIT_STATUS`` AND ``OVER_LIMIT_IRQ_ENABLE``,
 taken from the values at a core edge e. ``irq_o`` takes the level at the
@@ -292,11 +299,12 @@ changes (see Timestamp).
    * - 0x0000
      - ``BLOCK_ID``
      - RO
-     - 0x4257_1110 (0x4257_2110 in the release 2.2 metal-only change)
+     - 0x4257_1110 (0x4257_2110 in the release 2.2 metal-only change and
+       in release 2.3)
      - constant: 31..16 0x4257, 15..12 ``MINOR`` (1; 0 in release 1.0,
-       2 in the metal-only change of release 2.2, which reads 0x4257_2110),
-       11..8 ``MAJOR`` (1), 7..0 ``g_MONITORS``; compare ``MAJOR`` first,
-       then ``MINOR``
+       2 in the metal-only change of release 2.2 and in release 2.3, which
+       read 0x4257_2110), 11..8 ``MAJOR`` (1), 7..0 ``g_MONITORS``; compare
+       ``MAJOR`` first, then ``MINOR``
    * - 0x0004
      - ``BUCKET_LENGTH``
      - RW

@@ -7,7 +7,8 @@
 # build/bwm-fast-narrow-lowpower.
 LP_DIR := build/lowpower
 LP_SOURCE := $(LP_DIR)/src
-LP_PATCHES := metal/rtl.patch metal/model.patch metal/bench.patch metal/cases.patch lowpower/rtl.patch lowpower/flow.patch
+LP_PATCHES := metal/rtl.patch metal/model.patch metal/bench.patch metal/cases.patch lowpower/rtl.patch lowpower/flow.patch \
+    lowpower/model.patch lowpower/cases.patch
 LP_TREE_FILES = $(LP_PATCHES)
 LP_ROUTE_VARIANT := fast-narrow-lowpower-route
 LP_ROUTE_MAKE = $(MAKE) -C $(LP_SOURCE) VARIANT=$(LP_ROUTE_VARIANT) PLACE_DENSITY=$(FNARROW_DENSITY)
@@ -122,3 +123,31 @@ lowpower-memory-timing:
 	paste -d '\n' $(FNARROW_BUILD)/reports/paths/memory_timing.rpt $(LP_BUILD)/reports/paths/memory_timing.rpt \
 	    | sed 's/^memory timing/&/' > $(LP_BUILD)/reports/paths/memory_timing_against_2_1.rpt
 	cat $(LP_BUILD)/reports/paths/memory_timing_against_2_1.rpt
+
+# Whole sign-off of the low-power revision: its layout and views, equivalence of the final netlist with its
+# RTL, the own checks, the spare rule and its bad input on the final layout, the memory and capture timing
+# against 2.1, the bank bench and its bad inputs, the sign-off command beside two more DRC draws, the excerpts,
+# and the pins against the 2.1 layout
+lowpower-signoff: lowpower-source lowpower-synth
+	$(MAKE) lowpower-views lowpower-bank-bench-source
+	status=0; \
+	$(LP_MAKE) -k equivalence-final own-checks check-clock-slew CHECK_STAGE=6_final -o $(LP_BUILD)/6_final.odb \
+	    || status=1; \
+	$(MAKE) -k lowpower-floorplan-check lowpower-spares-check lowpower-spares-check-bad lowpower-memory-timing \
+	    lowpower-bank-bench lowpower-bank-bench-bad lowpower-bank-bench-enable || status=1; \
+	$(MAKE) -k -j 3 signoff-checks VARIANT=fast-narrow-lowpower SIGNOFF_CONFIG=signoff/bwm-fast-narrow-lowpower.toml \
+	    SIGNOFF_VARIANT=fast-narrow-lowpower || status=1; \
+	PORT_SDC=$(LP_SDC_FUNC) $(MAKE) signoff-excerpts VARIANT=fast-narrow-lowpower || status=1; \
+	$(MAKE) -k lowpower-pin-compare lowpower-memory-use lowpower-clock-share || status=1; \
+	exit $$status
+
+# Continuous integration: lock, design and bench of the revision's RTL with the 2.2 bench and the revision's
+# own benches, then its flow through placement with the placement checks, equivalence of the placed netlist,
+# and the sign-off command's early check
+lowpower-ci: lowpower-source
+	$(MAKE) lowpower-bank-bench-source
+	signoff run signoff/bwm-fast-narrow-lowpower.toml --only lock,design,bench --out build/signoff/ci-lowpower
+	$(MAKE) lowpower-bank-bench lowpower-bank-bench-bad lowpower-bank-bench-enable
+	$(MAKE) lowpower-synth
+	$(LP_ROUTE_MAKE) place place-check equivalence-place
+	signoff run signoff/bwm-fast-narrow-lowpower.toml --early $(LP_ROUTE)/3_place.def --out build/signoff/early-lowpower

@@ -39,3 +39,17 @@ output_ns = [0.0, 0.5416]
 top = "bwm_regs_tb"
 files = ["build/lowpower/src/tb/bwm_regs_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# Empty drains between loaded ones through a wrap, as an extra run of the locked bench
+[[extra_bench]]
+top = "bwm_tb"
+files = ["build/lowpower/src/tb/bwm_tb.sv"]
+inc = ["build/lowpower/src/tb"]
+plusargs = ["+test=bank_gaps +cases=build/lowpower/src/tests/cases/"]
+
+# The accumulator bank's own bench, the 2.3 bank beside the 2.2 bank, from renamed copies that
+# make lowpower-bank-bench-source writes
+[[extra_bench]]
+top = "bwm_bank_tb"
+files = ["build/lowpower/bank_bench/bwm_bank_ref.sv", "build/lowpower/bank_bench/bwm_ram_2p_ref.sv", "lowpower/bwm_bank_tb.sv"]
+plusargs = ["+seed=1 +memory=same", "+seed=2", "+seed=3 +counts=arbitrary"]
