@@ -10,9 +10,12 @@ LP_SOURCE := $(LP_DIR)/src
 LP_PATCHES := metal/rtl.patch metal/model.patch metal/bench.patch metal/cases.patch lowpower/rtl.patch lowpower/flow.patch \
     lowpower/model.patch lowpower/cases.patch
 LP_TREE_FILES = $(LP_PATCHES)
+# At the narrow speed grade's density of 0.58, three gcell edges over the tile middles (y = 50 to 53 um) went
+# past the 20 % reserve at global route on the revision's netlist; 0.56 spreads them (runs/20).
+LP_DENSITY := 0.56
 LP_ROUTE_VARIANT := fast-narrow-lowpower-route
-LP_ROUTE_MAKE = $(MAKE) -C $(LP_SOURCE) VARIANT=$(LP_ROUTE_VARIANT) PLACE_DENSITY=$(FNARROW_DENSITY)
-LP_MAKE = $(MAKE) -C $(LP_SOURCE) VARIANT=fast-narrow-lowpower PLACE_DENSITY=$(FNARROW_DENSITY)
+LP_ROUTE_MAKE = $(MAKE) -C $(LP_SOURCE) VARIANT=$(LP_ROUTE_VARIANT) PLACE_DENSITY=$(LP_DENSITY)
+LP_MAKE = $(MAKE) -C $(LP_SOURCE) VARIANT=fast-narrow-lowpower PLACE_DENSITY=$(LP_DENSITY)
 LP_ROUTE := build/bwm-$(LP_ROUTE_VARIANT)
 LP_BUILD := build/bwm-fast-narrow-lowpower
 LP_SDC_FUNC := $(LP_SOURCE)/constraints/bwm_func.sdc
@@ -134,11 +137,13 @@ lowpower-signoff: lowpower-source lowpower-synth
 	$(LP_MAKE) -k equivalence-final own-checks check-clock-slew CHECK_STAGE=6_final -o $(LP_BUILD)/6_final.odb \
 	    || status=1; \
 	$(MAKE) -k lowpower-floorplan-check lowpower-spares-check lowpower-spares-check-bad lowpower-memory-timing \
-	    lowpower-bank-bench lowpower-bank-bench-bad lowpower-bank-bench-enable || status=1; \
+	    lowpower-bank-bench lowpower-bank-bench-bad lowpower-bank-bench-enable lowpower-bank-bench-valid \
+	    lowpower-bank-bench-merge lowpower-bank-bench-first lowpower-records-bench lowpower-records-bench-enable \
+	    || status=1; \
 	$(MAKE) -k -j 3 signoff-checks VARIANT=fast-narrow-lowpower SIGNOFF_CONFIG=signoff/bwm-fast-narrow-lowpower.toml \
 	    SIGNOFF_VARIANT=fast-narrow-lowpower || status=1; \
 	PORT_SDC=$(LP_SDC_FUNC) $(MAKE) signoff-excerpts VARIANT=fast-narrow-lowpower || status=1; \
-	$(MAKE) -k lowpower-pin-compare lowpower-memory-use lowpower-clock-share || status=1; \
+	$(MAKE) -k lowpower-pin-compare lowpower-memory-use lowpower-clock-share lowpower-power-window || status=1; \
 	exit $$status
 
 # Continuous integration: lock, design and bench of the revision's RTL with the 2.2 bench and the revision's
@@ -147,7 +152,8 @@ lowpower-signoff: lowpower-source lowpower-synth
 lowpower-ci: lowpower-source
 	$(MAKE) lowpower-bank-bench-source
 	signoff run signoff/bwm-fast-narrow-lowpower.toml --only lock,design,bench --out build/signoff/ci-lowpower
-	$(MAKE) lowpower-bank-bench lowpower-bank-bench-bad lowpower-bank-bench-enable
+	$(MAKE) lowpower-bank-bench lowpower-bank-bench-bad lowpower-bank-bench-enable lowpower-bank-bench-valid \
+	    lowpower-bank-bench-merge lowpower-bank-bench-first lowpower-records-bench lowpower-records-bench-enable
 	$(MAKE) lowpower-synth
 	$(LP_ROUTE_MAKE) place place-check equivalence-place
 	signoff run signoff/bwm-fast-narrow-lowpower.toml --early $(LP_ROUTE)/3_place.def --out build/signoff/early-lowpower
