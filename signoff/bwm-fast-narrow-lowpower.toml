@@ -52,4 +52,10 @@ plusargs = ["+test=bank_gaps +cases=build/lowpower/src/tests/cases/"]
 [[extra_bench]]
 top = "bwm_bank_tb"
 files = ["build/lowpower/bank_bench/bwm_bank_ref.sv", "build/lowpower/bank_bench/bwm_ram_2p_ref.sv", "lowpower/bwm_bank_tb.sv"]
-plusargs = ["+seed=1 +memory=same", "+seed=2", "+seed=3 +counts=arbitrary"]
+plusargs = ["+seed=1 +memory=same", "+seed=2 +buckets=short", "+seed=3 +counts=arbitrary", "+seed=4 +buckets=short +counts=arbitrary"]
+
+# The record memories' clocks against their enables, with the record writer alone
+[[extra_bench]]
+top = "bwm_records_tb"
+files = ["lowpower/bwm_records_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
