@@ -8,8 +8,10 @@ review of the signed-off layouts before release 1.0, U rows from the review
 of the release 1.1 plan, the over-limit interrupt ECO, and V rows from the
 review of the release 2.0 plan, the 1.2 GHz speed grade, W rows from
 the review of the release 2.1 plan, that speed grade in the narrow
-outline, and X rows from the review of the release 2.2 plan, the spare
-cells and the metal-only change).
+outline, X rows from the review of the release 2.2 plan, the spare
+cells and the metal-only change, Y rows from the review of the release 2.3
+plan, the low-power revision with gated memory clocks, and Z rows from the
+review of its specification section and of the changes made after it).
 
 .. list-table::
    :header-rows: 1
@@ -474,3 +476,59 @@ cells and the metal-only change).
      - low
      - Open, written down in the README.
      - none yet
+   * - Y1
+     - Slot 15 adds to word 37, slot 0 is empty and skipped with its read
+       clock gated, and slot 1 adds to word 5. The memory output still holds
+       word 37, the memory-word select of slot 0 loads it as the forward
+       word, and slot 1 writes word 37's sum plus its own bytes into word 5.
+       32 ticks later the sliding sum of monitor 0 goes below zero and sets
+       its over-limit bit.
+     - major
+     - A skipped drain is a bubble that loads no forward word, and a drain
+       forwards only from the previous performed update of its word;
+       otherwise it reads the memory.
+     - bank bench (2.2 and 2.3 banks side by side) and its bad input
+       ``lowpower-bank-bench-bad``; the top-level case ``bank_gaps``, which
+       fails on the fault (runs/20)
+   * - Y2
+     - ``word_valid`` set by every drain, performed or not. After a core
+       reset the drains of monitor 1 to word 32 are all skipped while its
+       taps idle, yet the word is marked valid, so its first update at the
+       wrap takes random memory contents as the stale word. A simulator
+       that fills memories with zeros does not see it.
+     - major
+     - A word is marked valid only by a write to the memory.
+     - bank bench from random and unequal memory contents, with whole idle
+       buckets and one-edge resets at every slot phase, and its bad input
+       ``lowpower-bank-bench-valid``; gate-level runs from random starts
+       (sign-off gatesim)
+   * - Y3
+     - The locked bench patches of release 2.2 read ``BLOCK_ID`` 0x4257_2110
+       in seven places, so a new ``MINOR`` fails three runs.
+     - major
+     - ``BLOCK_ID`` names the programming model, which does not change:
+       release 2.3 reads 0x4257_2110 and runs the 2.2 bench unchanged.
+     - ``signoff run --only lock,design,bench`` on the new configuration
+       (CI); interface page, section Over-limit interrupt
+   * - Y4
+     - Clocking the memories with the bank's flip-flops undoes the speed
+       grade's early memory clock, so the memories' 50 ps hold asks for
+       about 250 hold buffers, two of them on the loop's write data, and the
+       read data leaves up to 143 ps later.
+     - major
+     - The gates keep the memories ahead of the register mean, a memory's
+       read and write gates together, and the enables come from registers
+       through a shallow decode (specification, section Memory clock
+       gating, Clock tree).
+     - ``make lowpower-memory-timing`` against 2.1: clock arrival, bank
+       loop, gate enables' setup and hold, and the hold buffers on memory
+       inputs; the clock tree slew check (runs/20)
+   * - Y5
+     - A goal of 85 mW is met by gates that close only while filters are
+       programmed and records read, with no saving while taps are busy.
+     - major
+     - The goal is 75 mW on the whole workload run, with a read clock open
+       only when the memory word is used and a write clock only for a
+       write. The traffic window's power is reported beside it.
+     - sign-off power; the own power run on the traffic window for 2.2 and
+       2.3; each memory clock's share against the model's count (runs/20)

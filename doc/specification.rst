@@ -1411,7 +1411,9 @@ when a record is written or read.
 Rules
 ~~~~~
 
-Every count, stale word, register, port and cycle stays as in release 2.2.
+Every port, software-visible register, count, stale word that is read, and
+cycle stays as in release 2.2. The bank's internal state differs: the
+memory and the valid vector take a run's sum at its last update only.
 ``BLOCK_ID`` reads 0x4257_2110, since it names the programming model, which
 does not change (interface page, section Block registers).
 
@@ -1442,7 +1444,10 @@ write, if any, at the edge after.
   performed update of a word is therefore always written, and a read of the
   word, which follows a performed update of another word, sees it.
 * **Valid.** A word is marked valid only by a write to the memory. The valid
-  vector is cleared by the core reset. A word that is not valid reads as 0,
+  vector is cleared by the core reset, and so are ``written_word`` and
+  ``performed_address``, so after a reset the previous performed update
+  reads as word 0 with a zero sum. That is the sum of every word after a
+  reset, since none is valid yet, so a forward from it is correct. A word that is not valid reads as 0,
   as in 2.2, so the memory needs no clearing and no result depends on its
   contents after power-up.
 * **Read clock.** A bank memory's read clock (``rclk``) opens at the edge
@@ -1458,10 +1463,12 @@ write, if any, at the edge after.
   the cycles of its ``ce_in`` (``ram_enable``: a record write or a word-0
   record read).
 * **Gates.** Each memory clock pin sits behind its own clock gate, the
-  project's wrapper ``bwm_clock_gate`` (an ``ICGx1``), with ``scan_en_i``
-  as its test enable. Each gate is also enabled while the core reset is
+  project's wrapper ``bwm_clock_gate`` (an ``ICGx1`` in the netlist, which
+  the clock tree step resizes to ``ICGx5`` for the 18 gates that drive
+  memory clock pins), with ``scan_en_i`` as its test enable. Each gate is also enabled while the core reset is
   asserted (plan review R5), so that a memory sees every edge during the
-  reset, as every gated register does. The memories' own enables
+  reset, as every gated register does. The reset term is the core reset
+  after its synchronizer, a register output, like every other enable. The memories' own enables
   (``ren_in``, ``wen_in``, ``ce_in``, ``we_in``) stay as in 2.2.
 * **Enables.** Every enable comes from registers through a shallow decode:
   the empty compare of the drain registers (18 bits), the first-update
@@ -1494,8 +1501,13 @@ um) within the transition limit. Each gate's clock pin loads its net as
 much as a tree buffer does, and the nets that fed four memories' gates
 reached 80 ps of transition, so the driver of each net that feeds gates is
 upsized to BUFx24, whose input load is that of a BUFx12f. A memory's read
-and write gates share their net, their cell and the buffer type at the pin,
-so the bank loop from the read clock to the write clock keeps its budget.
+and write gates share their net, their cell and the buffer type at the pin.
+Their paths part at the gates, one level higher than in 2.1, so the bank
+loop from the read clock to the write clock loses the derate on the gates
+and the pin buffers, which ``make lowpower-memory-timing`` measures. The
+gates are hung and the feed drivers upsized after the tree is balanced; the
+clock tree slew check and the sign-off skew and port checks measure what
+that moves.
 The gates' clock pins are taken off the clock before the tree is built, as
 the memory pins were in 2.1, and hung on it after.
 

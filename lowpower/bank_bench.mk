@@ -7,7 +7,7 @@ BANK_BENCH_REFERENCE := $(BANK_BENCH_DIR)/bwm_bank_ref.sv $(BANK_BENCH_DIR)/bwm_
 BANK_BENCH_RUNS := "1 +memory=same" "2 +buckets=short" "3 +counts=arbitrary" "4 +buckets=short +counts=arbitrary"
 
 .PHONY: lowpower-bank-bench-source lowpower-bank-bench lowpower-bank-bench-bad lowpower-bank-bench-enable
-.PHONY: lowpower-bank-bench-valid lowpower-bank-bench-merge lowpower-bank-bench-first
+.PHONY: lowpower-bank-bench-valid lowpower-bank-bench-merge lowpower-bank-bench-first lowpower-bank-bench-reset
 .PHONY: lowpower-records-bench lowpower-records-bench-enable
 
 # Write a file list around one copy of the 2.3 bank
@@ -113,6 +113,15 @@ lowpower-bank-bench-first: lowpower-bank-bench-source
 	mkdir -p $(BANK_FIRST_DIR)
 	$(call bank_bench_plant,'s/= first_update || !drain_empty;/= !drain_empty;/',$(LP_SOURCE)/rtl/bwm_bank.sv,$(BANK_FIRST_DIR)/bwm_bank.sv)
 	$(call bank_bench_fault,$(BANK_FIRST_DIR),an empty first update skipped)
+
+# A copy of the 2.3 bank whose forward word keeps its value through a core reset, which must fail. After a
+# reset the first drain of word 0 forwards it, since the previous performed update then reads as word 0.
+BANK_RESET_DIR := $(BANK_BENCH_DIR)/reset
+lowpower-bank-bench-reset: lowpower-bank-bench-source
+	rm -rf $(BANK_RESET_DIR)
+	mkdir -p $(BANK_RESET_DIR)
+	$(call bank_bench_plant,"s/^      written_word <= '0;$$/      written_word <= written_word;/",$(LP_SOURCE)/rtl/bwm_bank.sv,$(BANK_RESET_DIR)/bwm_bank.sv)
+	$(call bank_bench_fault,$(BANK_RESET_DIR),a forward word kept through a core reset)
 
 # Record writer bench: each record memory's clock against its own enable
 $(BANK_BENCH_DIR)/records_bench.f: $(LP_DIR)/design.json lowpower/bank_bench.mk

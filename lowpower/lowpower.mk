@@ -138,7 +138,7 @@ lowpower-signoff: lowpower-source lowpower-synth
 	    || status=1; \
 	$(MAKE) -k lowpower-floorplan-check lowpower-spares-check lowpower-spares-check-bad lowpower-memory-timing \
 	    lowpower-bank-bench lowpower-bank-bench-bad lowpower-bank-bench-enable lowpower-bank-bench-valid \
-	    lowpower-bank-bench-merge lowpower-bank-bench-first lowpower-records-bench lowpower-records-bench-enable \
+	    lowpower-bank-bench-merge lowpower-bank-bench-first lowpower-bank-bench-reset lowpower-records-bench lowpower-records-bench-enable \
 	    || status=1; \
 	$(MAKE) -k -j 3 signoff-checks VARIANT=fast-narrow-lowpower SIGNOFF_CONFIG=signoff/bwm-fast-narrow-lowpower.toml \
 	    SIGNOFF_VARIANT=fast-narrow-lowpower || status=1; \
@@ -153,7 +153,7 @@ lowpower-ci: lowpower-source
 	$(MAKE) lowpower-bank-bench-source
 	signoff run signoff/bwm-fast-narrow-lowpower.toml --only lock,design,bench --out build/signoff/ci-lowpower
 	$(MAKE) lowpower-bank-bench lowpower-bank-bench-bad lowpower-bank-bench-enable lowpower-bank-bench-valid \
-	    lowpower-bank-bench-merge lowpower-bank-bench-first lowpower-records-bench lowpower-records-bench-enable
+	    lowpower-bank-bench-merge lowpower-bank-bench-first lowpower-bank-bench-reset lowpower-records-bench lowpower-records-bench-enable
 	$(MAKE) lowpower-synth
 	$(LP_ROUTE_MAKE) place place-check equivalence-place
 	signoff run signoff/bwm-fast-narrow-lowpower.toml --early $(LP_ROUTE)/3_place.def --out build/signoff/early-lowpower
