@@ -532,3 +532,82 @@ review of its specification section and of the changes made after it).
        write. The traffic window's power is reported beside it.
      - sign-off power; the own power run on the traffic window for 2.2 and
        2.3; each memory clock's share against the model's count (runs/20)
+   * - Z1
+     - With a write for every performed update the write clocks are open in
+       58 to 99 % of the traffic window's cycles. The whole-run figure then
+       meets 75 mW (estimate 67 mW) while the window, where the taps are
+       busy, does not (estimate 78 mW): the idle programming and record
+       reads dilute the goal.
+     - major
+     - A monitor's run of updates to one word writes the memory once, at its
+       last update, since the next drain forwards the sum. The goal stays
+       on the whole run, as locked; the window is reported beside it.
+     - sign-off power (56.2 mW) and the own window run (runs/20); bank bench
+       bad input ``lowpower-bank-bench-merge``
+   * - Z2
+     - A gate in the place of the 2.1 pin buffer is slower than the buffer,
+       so the memories clock later, and the slew buffer after it can split a
+       bank's read and write clocks.
+     - medium
+     - Both gates of a memory stand beside the tree buffer that drives the
+       2.1 feed net, with the same cell and pin buffer; the feed drivers are
+       upsized. Enable hold is reported with setup.
+     - ``make lowpower-memory-timing`` against 2.1: clocks 52 to 78 ps
+       before the mean, bank loop +58.5 ps, 16 hold buffers on memory
+       inputs, enables +48.6 ps setup and +124 ps hold (runs/20)
+   * - Z3
+     - A wrong bank word shows at the ports only when it is read back as a
+       stale word 32 ticks later, and random empty drains rarely give whole
+       idle buckets or resets at every slot phase.
+     - medium
+     - The bank bench compares the two banks' outputs on every edge, with
+       short buckets, whole idle buckets, one-edge resets at all 16 slot
+       phases and unequal random memory contents, and has bad inputs for
+       Y1, Y2, a skipped first update, a wrong merge and the forward word
+       kept through a reset.
+     - ``lowpower-bank-bench`` and its six bad inputs in CI and
+       ``make signoff``
+   * - Z4
+     - A gate enable stuck at 1, a lost reset term or an ungated record
+       memory changes no port, so the bench of the block cannot catch it.
+     - medium
+     - The bank bench checks each bank clock against its rule on every edge,
+       and a bench of the record writer checks each record memory's clock
+       against its enable. Sign-off draws its mutants in the block's RTL and
+       runs the extra benches unmutated, so such a mutant, if drawn, still
+       survives there.
+     - ``lowpower-bank-bench-enable``, ``lowpower-records-bench`` and its
+       bad input
+   * - Z5
+     - The macro power rests on typical-only views, and the report does not
+       split the fixed macro power from the clock-pin energy.
+     - low
+     - runs/20 splits the macros into clock-pin energy, fixed power and the
+       rest, and every power and drop figure is marked as an estimate.
+     - runs/20, doc/integration.rst
+   * - Z6
+     - CI did not place the new netlist, so a constraint or flow step that
+       finds nothing on it would show only at release.
+     - low
+     - CI runs the revision through placement with the placement checks,
+       the equivalence of the placed netlist and the early check.
+     - ``make lowpower-ci``
+   * - Z7
+     - The forward rule after a core reset leans on the reset values of
+       ``written_word`` and ``performed_address``, which the rules did not
+       state.
+     - low
+     - Both are cleared by the core reset, so the previous performed update
+       reads as word 0 with a zero sum, which is right while no word is
+       valid; the specification says so.
+     - ``lowpower-bank-bench-reset`` (a forward word kept through a reset
+       fails the bench)
+   * - Z8
+     - The hang-on of the gates and the upsized feed drivers come after the
+       tree is balanced, so they move the arrival of the registers under
+       those drivers.
+     - low
+     - Measured rather than rebalanced: register latency spread and port
+       skew of the final layout.
+     - sign-off clocks check (port skew 12.8 ps of 41.7 ps), clock tree
+       slew check (61.5 ps of 75 ps)

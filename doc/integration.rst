@@ -476,6 +476,73 @@ ps, and its over-limit outputs by 4.2 ps, since the change loads the
 over-limit nets of bits 11 to 15. Confirm the budget with the fabric before
 you take either layout.
 
+Release 2.3
+-----------
+
+Release 2.3 (``bwm-fast-narrow-lowpower``) is a new base-layer revision of
+the narrow speed grade with the function of the 2.2 metal-only change. Its
+ports, registers, cycles and interrupt latency are those of that change, and
+``BLOCK_ID`` reads 0x4257_2110 in both, so your driver and testbench take
+them alike (doc/interface.rst, section Over-limit interrupt). It has the
+outline, pins (pin shapes included), clocks, port budgets and limits of
+release 2.1, and its own masks for every layer. Each memory clock pin is
+gated by the accesses that it serves (doc/specification.rst, section Memory
+clock gating (release 2.3)), and the layout holds the spare clusters of the
+spare rule (section Spare cells (release 2.2)).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - View
+     - Target
+     - Where it lands
+   * - sources, model, bench and cases
+     - ``make lowpower-source``
+     - ``build/lowpower/src/``, the narrow speed grade's copy with the
+       patches of metal/ and lowpower/, and ``build/lowpower/design.json``
+   * - layout and views (GDS, LEF, Liberty for each corner from a session
+       of its own, netlist, SPEF, SDC)
+     - ``make lowpower-layout lowpower-views``
+     - ``build/bwm-fast-narrow-lowpower/final.def``, ``final.gds``,
+       ``6_final.spef`` and ``handoff/``
+   * - sign-off with the own checks, the spare check, the memory timing,
+       the bank and record benches and the power runs
+     - ``make lowpower-signoff``
+     - ``build/signoff/bwm-fast-narrow-lowpower/`` and
+       ``runs/signoff/bwm-fast-narrow-lowpower_*.txt``
+   * - pins against 2.1
+     - ``make lowpower-pin-compare``
+     - ``build/handoff_compare/lowpower/`` (every pin shape unchanged)
+   * - DRC on the windows that no sign-off draw took
+     - ``make drc-standin VARIANT=fast-narrow-lowpower``
+     - ``build/signoff/drc-standin-fast-narrow-lowpower.txt``
+
+Power and IR drop. The sign-off power check gives 56.2 mW on the whole
+workload run at the typical corner, against 108.2 mW for release 2.2, and
+62.9 mW in the traffic window (2.2: 113.0 mW). Of it, 29.0 mW is
+macro power, of which 22.0 mW is the fixed macro power that the sign-off
+configuration adds. The static IR drop at that power is 0.31 % on VDD and
+0.35 % on VSS. A workload that keeps every bank drain loaded and every
+monitor on a new word in each slot opens the memory clocks more often; the
+grid is still sized for a clock edge on every memory pin at every cycle,
+which 2.2 drew. Take the macro power and the drop as estimates, since the
+macros' views are typical only.
+
+Memory clock gates. The 18 gates are ICGx5 cells near the tree buffers from
+which release 2.1 fed its memory clock buffers, and a BUFx12f at each pin
+drives the pin. The memories clock 52 to 78 ps before the register mean at
+the slow corner (2.1: up to 72 ps before, the latest 2 ps after), so the
+read data leaves earlier and 16 hold buffers end on memory inputs (2.1:
+125). Each gate's test enable is ``scan_en_i``, so in shift every memory
+sees every edge, as in 2.2.
+
+The tap and over-limit budget stays at 65 % of the period (541.6 ps). The
+tap inputs keep +61.0 ps and the over-limit outputs +69.0 ps. At the
+requirements' 613 ps, 71.4 ps less would be left inside the block: the tap
+inputs would miss by 10.4 ps and the over-limit outputs by 2.4 ps. Confirm
+the budget with the fabric before you take this layout.
+
 Estimates
 ---------
 

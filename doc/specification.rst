@@ -1659,6 +1659,38 @@ edge, where the ports leave a write's core edge free.
        which a clear wins and requires it to fail
      - X3
 
+Release 2.3 runs the 2.2 bench unchanged on its RTL and netlists. Because
+the gating changes nothing at the ports, its own tests stand beside that
+bench, each written from the section Memory clock gating:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Run
+     - What it checks
+     - Review finding
+   * - ``bank_gaps``
+     - an extra run of the 2.2 bench (lowpower/cases.patch): in every
+       monitor, empty taps between loaded taps of one bucket word, through
+       a wrap that splits a monitor's run of drains, with the sums, the
+       over-limit bits and the expiries checked
+     - Y1
+   * - ``bwm_bank_tb``
+     - the 2.3 bank beside the 2.2 bank on 20 to 60 % empty drains, ticks,
+       wraps, whole idle buckets, one-edge resets at every slot phase and
+       unequal random memory contents, every output compared on every
+       edge; each memory clock checked against its rule on every edge; bad
+       inputs for Y1, Y2, a read clock never gated, a wrong merge, a skipped
+       empty first update and a forward word kept through a reset, each of
+       which must fail
+     - Y1, Y2, Z3, Z4, Z7
+   * - ``bwm_records_tb``
+     - each record memory's clock against its enable on every edge, with
+       random wraps and record reads; a bad input with the enables held at
+       1 must fail
+     - Z4
+
 Sign-off runs the bench on the RTL and on the netlists from random start
 states, measures coverage and draws mutants. It also checks equivalence, the
 crossings, timing in both modes at the slow and fast corners, the layout,
@@ -1723,3 +1755,14 @@ buffers on their port paths, because the sign-off bound on port registers
 (41.7 ps) leaves too little room to clock them early enough. Its memory
 clock buffers reach no farther than 40 um for a tree net, so some memories
 clock at the register mean and 125 hold buffers end on memory inputs.
+
+The low-power revision of release 2.3 changes nothing at the ports, so a
+mutant of its gating (an enable stuck at 1, a lost reset term) is seen only
+by the bank and record benches. Sign-off draws its mutants in the block's
+RTL and runs those benches unmutated, so such a mutant, if drawn, survives
+there. Its gates are hung on the tree, and the feed drivers upsized, after
+the tree is balanced; the register latency spread of the final layout is
+measured rather than rebalanced (port skew 12.8 ps). Its placement needed a
+density of 0.56, since the tile middles went over the routing reserve at
+0.58, and its thinnest hold slack (+3.9 ps) is on a tap capture register's
+port path.

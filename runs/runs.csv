@@ -33,3 +33,13 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 18_metal_m2,7ecdc35,final,21.4,0.0,5.9,0,0,10738.7,"metal-only change on the spare-cell layout, 35 spares, 66 nets; BLOCK_ID edit wrong (review X1), proof of another netlist (X2); the flow's own figures"
 18_metal_m4,93221cc,sign-off,26.9,0.0,5.8,0,0,10738.7,"decode nets proven, bit 12 gate held under the select, previous-edge bits reset; 51 spares, 95 nets rerouted of 95 touched, 0 cells added, removed, resized or moved, base layers equal, 12 masks M2-M7 and V1-V6; record run SIGNOFF PASS, 29 checks; over-limit +67.2 ps"
 19_release_2_2,aa08f25,sign-off,26.9,0.0,5.8,0,0,10738.7,"release 2.2: make signoff from a clean checkout in 1 h 45 min; six earlier layouts byte-identical to their releases; SIGNOFF PASS with the release bars and the record check (30 checks) for the spare-cell layout and the metal-only change, final DEFs identical to the record runs; own checks, equivalence, spare check, nets rerouted 95 of 95, base layers equal, DRC stand-in pass on both; CI 44 min"
+20_gates_a1,154a37a,final,4.8,0.0,5.7,0,0,10848.7,"trial copy: ICGx1 memory clock gates at the pins in place of the 2.1 buffers; 309 ps of clock transition at the pins, memory clocks 48 to 101 ps after the mean (slow), 318 hold buffers at memory inputs, 72,005 cells"
+20_gates_a2,154a37a,final,20.4,0.0,5.8,0,0,10654.5,"trial copy: ICGx1 and a BUFx12f at each pin; memory clocks -37 to +19 ps, 205 hold buffers on memory chains (2.1: 125)"
+20_gates_a3,154a37a,route,7.9,,,1,,,"trial copy: ICGx5 at each pin; 1 gcell edge over the reserve at global route, stopped"
+20_gates_a4,154a37a,final,24.2,0.0,4.7,0,0,10738.7,"trial copy: ICGx8DC at each pin; 31 clock pins over the 75 ps limit (106 ps at the gate inputs)"
+20_gates_a6,154a37a,final,25.1,0.0,6.0,0,0,10682.2,"trial copy: gates beside the tree buffer that drives the 2.1 feed net, BUFx12f at each pin; memory clocks -74 to -18 ps, 97 hold buffers on memory chains, bank loop +25.5 ps, 9 gate pins at 80 ps"
+20_gates_a7,154a37a,final,24.2,0.0,5.9,0,0,10663.7,"trial copy: reach 60 um and feed drivers upsized to BUFx24; memory clocks -123 to -55 ps, bank loop +67.1 ps, 54 hold buffers on memory chains, no clock pin over the limit"
+20_merge_a8,c8deef5,route,15.7,,-2.9,3,,,"one write per run of updates; 3 gcell edges over the reserve at y = 50 to 53 um at global route, stopped"
+20_merge_a9,c8deef5,final,31.9,0.0,5.2,0,0,10659.3,"trial copy at density 0.56 (padding 8 at 0.58 alike): routed, but one capture gate's root buffer taken out by the 2.1 rule, ICGx1 driving four leaf buffers at 148 ps"
+20_merge_a10,319032c,final,23.2,0.0,4.7,0,0,10634.1,"density 0.56, capture gates' root buffers kept; memory clocks -77 to -55 ps, bank loop +58.4 ps, gate enables +55.4 ps, 16 hold buffers on memory chains; the flow's own figures"
+20_record,e9d0588,sign-off,33.0,0.0,3.9,0,0,10779.7,"low-power revision, record run: SIGNOFF PASS, 28 checks; 56.2 mW on the workload run (2.2: 108.2), 62.9 mW in the traffic window (2.2: 113.0); memory clock shares equal the model's count on all 18 pins; memory clocks -78 to -52 ps, bank loop +58.5 ps, 16 hold buffers on memory inputs; IR 0.31 %, 0.35 %; tap +61.0, over-limit +69.0 ps"

@@ -59,6 +59,21 @@ bwm-fast-narrow,setup_slack_ns,0.024726
 bwm-fast-narrow,synth_cells,58691
 bwm-fast-narrow,timed_endpoints,51140
 bwm-fast-narrow,wire_length_um,507295
+bwm-fast-narrow-lowpower,bench_cycles,7315
+bwm-fast-narrow-lowpower,bench_records_per_cycle,8
+bwm-fast-narrow-lowpower,cell_area_um2,10779.7
+bwm-fast-narrow-lowpower,core_area_um2,23283.1
+bwm-fast-narrow-lowpower,die_area_um2,24225.3
+bwm-fast-narrow-lowpower,excepted_endpoints,284
+bwm-fast-narrow-lowpower,exceptions,12
+bwm-fast-narrow-lowpower,hold_slack_ns,0.003923
+bwm-fast-narrow-lowpower,max_delays_ns,0.8333
+bwm-fast-narrow-lowpower,period_ns,0.8333
+bwm-fast-narrow-lowpower,power_mw,56.2457
+bwm-fast-narrow-lowpower,setup_slack_ns,0.032975
+bwm-fast-narrow-lowpower,synth_cells,59212
+bwm-fast-narrow-lowpower,timed_endpoints,51684
+bwm-fast-narrow-lowpower,wire_length_um,515468
 bwm-fast-narrow-metal,bench_cycles,7315
 bwm-fast-narrow-metal,bench_records_per_cycle,8
 bwm-fast-narrow-metal,cell_area_um2,10738.7
