@@ -29,8 +29,10 @@ lowpower-memory-use:
 lowpower-clock-share: lowpower-memory-use
 	python3 lowpower/clock_share.py $(SHARE_RUN) --model $(LP_MEMORY_USE) --column $(SHARE_COLUMN)
 
-# Run the power check of both releases on the traffic window and list their figures
+# Run the power check of both releases on the traffic window and list their figures; the 2.2 change's GDS and
+# views come first, since a release run rebuilds only its final DEF
 lowpower-power-window:
+	$(MAKE) metal-views
 	signoff run signoff/bwm-fast-narrow-metal-window.toml --only power --out $(LP_WINDOW_METAL)
 	signoff run signoff/bwm-fast-narrow-lowpower-window.toml --only power --out $(LP_WINDOW_LOWPOWER)
 	$(lp_power_table)
