@@ -7,6 +7,42 @@ thread counts that the Makefile pins. The sign-off figures of all releases
 up to 2.1 are gathered in the last section, and the README holds those of
 the current ones.
 
+Release 2.3
+-----------
+
+Release 2.3 is commit 47a4629 (tag v2.3), ``bwm-fast-narrow-lowpower``: a
+new base-layer revision of the narrow speed grade with the function of the
+2.2 metal-only change (``BLOCK_ID`` 0x4257_2110), in which every memory
+clock pin is gated by the accesses that it serves (doc/specification.rst,
+section Memory clock gating (release 2.3)):
+
+* A bank memory's read clock opens only for a read that is used, and its
+  write clock only for a write. Empty drains are skipped, and a run of
+  updates to one word writes the memory once, at its last update.
+* Each record memory's clock opens only on its enable.
+* Each memory's two gates stand beside the tree buffer from whose input
+  net release 2.1 fed the memory's clock buffers, with a buffer at each pin,
+  so the memories still take their edge before the register mean.
+* The spares of the spare rule go into the routed layout, as in release
+  2.2. The placement density is 0.56 (2.1: 0.58).
+
+``make signoff`` at 47a4629 ran 1 hour 40 minutes from a clean checkout and
+gave, with the release bars and the record check (runs/21_release_2_3.rst)::
+
+   SIGNOFF PASS bwm-fast-narrow-lowpower: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The eight earlier layouts, both 2.2 layouts among them, came out byte for
+byte as released against runs/release_layouts.sha256.
+
+The figures are those of the record run at e9d0588
+(runs/20_memory_clock_gating.rst): 56.2 mW on the whole workload run
+against 108.2 mW in release 2.2 (goal: at most 75.0 mW) and 62.9 mW in the
+traffic window against 113.0 mW, setup +33.0 ps, hold +3.9 ps, tap input
++61.0 ps, over-limit output +69.0 ps, the bank loop +58.5 ps, 16 hold
+buffers on memory inputs against 125 in 2.1, and an IR drop of 0.31 % and
+0.35 %. The power and drop figures are estimates, since the memories'
+views are typical only.
+
 Release 2.2
 -----------
 

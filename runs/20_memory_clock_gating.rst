@@ -84,7 +84,11 @@ drain forwards the sum anyway:
 The record run below measured every memory clock pin's share of core edges
 on the sign-off command's own activity of the workload run
 (``make lowpower-clock-share``, lowpower/clock_share.py): all 18 equal the
-model's count to the fourth decimal. In 2.2 every pin read 1.0000.
+model's count to the fourth decimal, and so do the traffic window's shares
+on the activity of the own window run (``make lowpower-clock-share
+SHARE_RUN=build/signoff/power-window-lowpower SHARE_COLUMN=window``;
+runs/signoff/bwm-fast-narrow-lowpower_clock_share*.txt). In 2.2 every pin
+read 1.0000.
 
 Clock tree
 ----------

@@ -43,3 +43,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 20_merge_a9,c8deef5,final,31.9,0.0,5.2,0,0,10659.3,"trial copy at density 0.56 (padding 8 at 0.58 alike): routed, but one capture gate's root buffer taken out by the 2.1 rule, ICGx1 driving four leaf buffers at 148 ps"
 20_merge_a10,319032c,final,23.2,0.0,4.7,0,0,10634.1,"density 0.56, capture gates' root buffers kept; memory clocks -77 to -55 ps, bank loop +58.4 ps, gate enables +55.4 ps, 16 hold buffers on memory chains; the flow's own figures"
 20_record,e9d0588,sign-off,33.0,0.0,3.9,0,0,10779.7,"low-power revision, record run: SIGNOFF PASS, 28 checks; 56.2 mW on the workload run (2.2: 108.2), 62.9 mW in the traffic window (2.2: 113.0); memory clock shares equal the model's count on all 18 pins; memory clocks -78 to -52 ps, bank loop +58.5 ps, 16 hold buffers on memory inputs; IR 0.31 %, 0.35 %; tap +61.0, over-limit +69.0 ps"
+21_release_2_3,47a4629,sign-off,33.0,0.0,3.9,0,0,10779.7,"release 2.3: make signoff from a clean checkout in 1 h 40 min; eight earlier layouts byte-identical to their releases; SIGNOFF PASS with the release bars and the record check (29 checks), final DEF identical to the record run; own checks, equivalence, spare check, memory timing, bank and record benches with their bad inputs, pins, clock shares, window power 62.9 mW, DRC stand-in pass on 141 windows; CI 48 min"
