@@ -29,6 +29,7 @@ include eco/eco.mk
 -include lowpower/lowpower.mk
 -include lowpower/bank_bench.mk
 -include lowpower/power.mk
+-include lowpower-base/lowpower-base.mk
 include scripts/reports.mk
 
 .PHONY: synth equivalence-synth FORCE
@@ -78,7 +79,8 @@ early-check: $(BUILD)/3_place.odb
 # the function checks and placement of the 2.0 speed grade, the lock, design and placement of the narrow speed
 # grade, the lock and design of the spare-cell layout, the lock, design and patched bench of the metal-only
 # change with the base-layer comparison's test, the lock, design, bench and placement of the low-power revision
-# with its bank and record benches, both 1.0 variants through placement with their checks, the
+# with its bank and record benches, the lock, design, netlist digest and placement of its base revision, both
+# 1.0 variants through placement with their checks, the
 # pins of the two placed layouts side by side, and the own checks on the base's placed layout
 .PHONY: ci-layout
 ci:
@@ -90,6 +92,7 @@ ci:
 	$(MAKE) spares-ci
 	$(MAKE) metal-ci
 	$(MAKE) lowpower-ci
+	$(MAKE) lowpower-base-ci
 	$(MAKE) ci-layout VARIANT=base
 	$(MAKE) ci-layout VARIANT=narrow
 	$(MAKE) pin-compare-placed
@@ -102,10 +105,10 @@ ci-layout:
 	$(MAKE) early-check
 	$(MAKE) floorplan-check
 
-# Whole sign-off of release 2.3: the eight earlier layouts rebuilt and each final DEF compared with the digest
-# of its release; then the low-power revision to GDS and views, with the own checks, the sign-off command and
-# two further draws of its DRC windows; last the DRC stand-in on its final layout beside the stand-in's bad
-# input. The sign-off run applies the release bars; SIGNOFF_FLAGS=--record writes the figures instead. make
+# Whole sign-off of release 2.4: the nine earlier layouts rebuilt and each final DEF compared with the digest
+# of its release; then the base revision of release 2.3 to GDS and views, with the own checks, the sign-off
+# command and two further draws of its DRC windows; last the DRC stand-in on its final layout beside the
+# stand-in's bad input. The sign-off run applies the release bars; SIGNOFF_FLAGS=--record writes the figures instead. make
 # signoff-earlier signs off the earlier releases in full, as their own make signoff did.
 .PHONY: signoff signoff-earlier signoff-variant signoff-checks signoff-run release-layouts release-compare
 SIGNOFF_JOBS ?= 7
@@ -118,15 +121,15 @@ signoff:
 	status=0; standins=""; \
 	$(MAKE) -k release-layouts || status=1; \
 	$(MAKE) release-compare || status=1; \
-	$(MAKE) -k lowpower-signoff || status=1; \
-	$(drc_standin_background) fast-narrow-lowpower; \
-	$(MAKE) drc-standin-bad VARIANT=fast-narrow-lowpower || status=1; \
+	$(MAKE) -k lowpower-base-signoff || status=1; \
+	$(drc_standin_background) fast-lowpower; \
+	$(MAKE) drc-standin-bad VARIANT=fast-lowpower || status=1; \
 	for pid in $$standins; do wait $$pid || status=1; done; \
-	cat build/signoff/drc-standin-fast-narrow-lowpower.log; \
+	cat build/signoff/drc-standin-fast-lowpower.log; \
 	exit $$status
 
-# The final layouts of releases 1.0 (both outlines), 1.1 (both outlines), 2.0, 2.1 and 2.2 (the spare-cell
-# layout and the metal-only change), rebuilt from this tree
+# The final layouts of releases 1.0 (both outlines), 1.1 (both outlines), 2.0, 2.1, 2.2 (the spare-cell layout
+# and the metal-only change) and 2.3, rebuilt from this tree
 release-layouts:
 	status=0; \
 	$(MAKE) -k final VARIANT=base || status=1; \
@@ -138,6 +141,7 @@ release-layouts:
 	$(MAKE) -k fast-narrow-stage STAGE=final || status=1; \
 	$(MAKE) -k spares-layout || status=1; \
 	$(MAKE) -k metal-source metal-layout || status=1; \
+	$(MAKE) -k lowpower-layout || status=1; \
 	exit $$status
 
 # Each rebuilt final DEF against the digest of its release's final DEF
@@ -151,7 +155,7 @@ release-compare:
 	    if [ "$$actual" = "$$digest" ]; then echo "release-compare: PASS, $$path is the layout of release $$release"; \
 	    else echo "release-compare: FAIL, $$path differs from release $$release ($$actual)"; status=1; fi; \
 	done < $(RELEASE_DIGESTS); \
-	grep -c '^[0-9a-f]' $(RELEASE_DIGESTS) | grep -qx 8 || { echo "release-compare: FAIL, expected 8 digests"; status=1; }; \
+	grep -c '^[0-9a-f]' $(RELEASE_DIGESTS) | grep -qx 9 || { echo "release-compare: FAIL, expected 9 digests"; status=1; }; \
 	exit $$status
 
 # Every earlier release signed off in full: its layouts to GDS and views, its own checks, the sign-off command,
@@ -179,13 +183,17 @@ signoff-earlier:
 	$(drc_standin_background) fast-narrow-metal; \
 	$(MAKE) drc-standin-bad VARIANT=fast-narrow-metal || status=1; \
 	$(MAKE) base-layers-bad || status=1; \
+	$(MAKE) -k lowpower-signoff || status=1; \
+	$(drc_standin_background) fast-narrow-lowpower; \
+	$(MAKE) drc-standin-bad VARIANT=fast-narrow-lowpower || status=1; \
 	for pid in $$standins; do wait $$pid || status=1; done; \
 	cat $(foreach variant,$(DRC_STANDIN_VARIANTS),build/signoff/drc-standin-$(variant).log); \
 	exit $$status
 
 # Start the DRC stand-in of one final layout in the background, once its sign-off draws are done, so that it
 # runs beside the next configuration's sign-off: $(drc_standin_background) VARIANT
-DRC_STANDIN_VARIANTS := base narrow base-eco narrow-eco fast fast-narrow fast-narrow-spares fast-narrow-metal
+DRC_STANDIN_VARIANTS := base narrow base-eco narrow-eco fast fast-narrow fast-narrow-spares fast-narrow-metal \
+    fast-narrow-lowpower
 drc_standin_background = mkdir -p build/signoff; run_standin() { \
     { $(MAKE) drc-standin VARIANT=$$1 > build/signoff/drc-standin-$$1.log 2>&1; } & standins="$$standins $$!"; }; \
     run_standin
