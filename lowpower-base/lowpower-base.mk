@@ -70,7 +70,7 @@ lowpower-base-netlist-digest:
 lowpower-base-netlist-digest-bad:
 	mkdir -p $(LPB_DIR)/digest-bad
 	{ cat $(LPB_ROUTE)/synth.v; echo '// one line more'; } > $(LPB_DIR)/digest-bad/synth.v
-	if { $(call same_digest,$(LP_ROUTE)/synth.v,$(LPB_DIR)/digest-bad/synth.v); } > $(LPB_DIR)/digest-bad/log.txt 2>&1; \
+	if ( $(call same_digest,$(LP_ROUTE)/synth.v,$(LPB_DIR)/digest-bad/synth.v) ) > $(LPB_DIR)/digest-bad/log.txt 2>&1; \
 	then cat $(LPB_DIR)/digest-bad/log.txt; echo "lowpower-base: FAIL, the changed netlist passed"; exit 1; fi
 	cat $(LPB_DIR)/digest-bad/log.txt
 	grep -q "^netlist digest: FAIL" $(LPB_DIR)/digest-bad/log.txt

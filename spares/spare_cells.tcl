@@ -47,10 +47,10 @@ set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 set inputs_per_tie 24
 
 # Regions, in um: name, cluster type, x0, y0, x1, y1, pitch in x and y. The hub holds the register, record,
-# interrupt, tick and AXI4-Lite logic of the 2.1 layout, east of x = 150 um and north of y = 34 um, up to the
-# record memories. The capture row runs just north of the capture fences, along the over-limit registers and
-# their pins, on to the east edge under the record memories. The rollers and banks take the tiles' northern
-# half, with the over-limit compares and the limit registers; the tap broadcast takes the southern half.
+# interrupt, tick and AXI4-Lite logic, up to the record memories. The capture row runs just north of the capture
+# fences, along the over-limit registers and their pins, on to the east edge under the record memories. The
+# rollers and banks take the tiles' northern half, with the over-limit compares and the limit registers; the tap
+# broadcast takes the southern half.
 set band_top 0.0
 foreach region [$block getRegions] {
     if {[string match capture* [$region getName]]} {
@@ -59,27 +59,92 @@ foreach region [$block getRegions] {
         }
     }
 }
-set hub_x 150.0
-set hub_y 34.0
 set east $core_x1
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [string match u_records.* [$inst getName]]} {
         set east [expr {min($east, double([[$inst getBBox] xMin]) / $units - 3.0)}]
     }
 }
+set first_bank [$block findInst {gen_tile\[0\].u_tile.u_bank.u_ram.u_macro}]
+set tile_width [expr {double([[$first_bank getBBox] xMax]) / $units - $core_x0}]
+
+# Take the other corners from the 2.1 layout, or with SPARES_REGIONS=derived from this layout's own fences and
+# macros. Releases 2.2 and 2.3 keep the 2.1 corners, so that their layouts come out as released.
+set corners fixed
+if {[info exists ::env(SPARES_REGIONS)] && $::env(SPARES_REGIONS) ne ""} {
+    set corners $::env(SPARES_REGIONS)
+}
+switch -- $corners {
+    fixed {
+        set hub_x 150.0
+        set hub_y 34.0
+        set rollers_y 54.0
+        set point_y 31.0
+        set axi_corner {175.0 78.0}
+    }
+    derived {
+        # Start the hub at the west edge of the last bank pair (tiles 6 and 7), since the hub's registers
+        # spread over the last tiles once the tile fences are lifted at placement. The routed database has no
+        # tile fences, so the bank pairs, which stand back to back on every other tile boundary, mark the tiles.
+        set last_pair [$block findInst {gen_tile\[6\].u_tile.u_bank.u_ram.u_macro}]
+        set hub_x [expr {double([[$last_pair getBBox] xMin]) / $units}]
+
+        # Halve the tiles' height above the capture fences, and put the broadcast points and the hub's south
+        # edge at the middle of the southern half
+        set rollers_y [expr {($band_top + $core_y1) / 2}]
+        set point_y [expr {($band_top + $rollers_y) / 2}]
+        set hub_y $point_y
+
+        # Find the flip-flops of the AXI clock through its buffers, inverters and clock gates
+        set nets [list [[$block findBTerm clk_axi_i] getNet]]
+        set seen {}
+        set axi_xs {}
+        set axi_ys {}
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            if {[dict exists $seen $net]} continue
+            dict set seen $net 1
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(SDF|DFF|ASYNC_DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                    set box [$inst getBBox]
+                    lappend axi_xs [expr {double([$box xMin] + [$box xMax]) / 2 / $units}]
+                    lappend axi_ys [expr {double([$box yMin] + [$box yMax]) / 2 / $units}]
+                } elseif {[regexp {^(BUF|HB|INV|CKINV|ICG)} $master]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend nets [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        if {![llength $axi_xs]} {
+            error "spares: no flip-flops on clk_axi_i"
+        }
+        set middle [expr {[llength $axi_xs] / 2}]
+        set axi_point [list [lindex [lsort -real $axi_xs] $middle] [lindex [lsort -real $axi_ys] $middle]]
+        puts [format "spares: %d flip-flops on clk_axi_i, median at %.1f %.1f um" [llength $axi_xs] {*}$axi_point]
+    }
+    default {
+        error "spares: SPARES_REGIONS is $corners, not fixed or derived"
+    }
+}
+puts [format "spares: %s regions, hub from %.1f %.1f um, rollers from y = %.1f um, broadcast points at y = %.1f um" \
+    $corners $hub_x $hub_y $rollers_y $point_y]
 set regions [list \
     [list hub       dense $hub_x $hub_y $east $core_y1 15.0 15.0] \
     [list capture   full  $core_x0 $band_top $core_x1 [expr {$band_top + 6.0}] 26.0 6.0] \
-    [list rollers   full  $core_x0 54.0 $hub_x $core_y1 25.0 26.0] \
+    [list rollers   full  $core_x0 $rollers_y $hub_x $core_y1 25.0 26.0] \
     [list broadcast full  $hub_x [expr {$band_top + 6.0}] $east $hub_y 42.0 48.0] \
 ]
 
 # Over the tap broadcast, stand one cluster at the middle of every other tile, since the broadcast's
 # tightest routing edges lie over the compares at the tile boundaries (runs/16)
-set first_bank [$block findInst {gen_tile\[0\].u_tile.u_bank.u_ram.u_macro}]
-set tile_width [expr {double([[$first_bank getBBox] xMax]) / $units - $core_x0}]
 foreach tile {0 2 4 6} {
-    lappend broadcast_points [list [expr {$core_x0 + ($tile + 0.5) * $tile_width}] 31.0]
+    lappend broadcast_points [list [expr {$core_x0 + ($tile + 0.5) * $tile_width}] $point_y]
 }
 
 # Keep clusters off the macros, with a halo for their pin access
@@ -143,9 +208,27 @@ foreach point $broadcast_points {
     lappend clusters [list broadcast full {*}$point]
 }
 
-# Start every spare flip-flop on its clock port's root net, the core clock but for two in each hub cluster
-# among the AXI4-Lite logic, whose registers stand at x > 175 um and y > 78 um in the 2.1 layout. The
-# insertion moves each one to an ungated leaf of that clock.
+# Pick the hub clusters among the AXI4-Lite logic: those at x > 175 um and y > 78 um in the 2.1 layout, or the
+# two nearest the median AXI flip-flop
+set axi_clusters {}
+set ranked {}
+set number 0
+foreach cluster $clusters {
+    lassign $cluster region type cx cy
+    if {$region eq "hub" && [info exists axi_point]} {
+        lappend ranked [list [expr {hypot($cx - [lindex $axi_point 0], $cy - [lindex $axi_point 1])}] $number]
+    } elseif {$region eq "hub" && $cx > [lindex $axi_corner 0] && $cy > [lindex $axi_corner 1]} {
+        lappend axi_clusters $number
+    }
+    incr number
+}
+foreach entry [lrange [lsort -real -index 0 $ranked] 0 1] {
+    lappend axi_clusters [lindex $entry 1]
+}
+puts "spares: AXI spare flip-flops in [lmap number [lsort -integer $axi_clusters] {format spare_c%02d $number}]"
+
+# Start every spare flip-flop on its clock port's root net, the core clock but for two in each of those hub
+# clusters. The insertion moves each one to an ungated leaf of that clock.
 set core_clock [[$block findBTerm clk_core_i] getNet]
 set axi_clock [[$block findBTerm clk_axi_i] getNet]
 set enable_net [[$block findBTerm scan_en_i] getNet]
@@ -160,7 +243,7 @@ set spares {}
 foreach cluster $clusters {
     lassign $cluster region type cx cy
     set prefix [format spare_c%02d $index]
-    set axi [expr {$region eq "hub" && $cx > 175.0 && $cy > 78.0}]
+    set axi [expr {$index in $axi_clusters}]
     set cells {}
     foreach {kind master_name number} $contents($type) {
         set master [$db findMaster $master_name]
