@@ -60,13 +60,15 @@ files = ["lowpower/bwm_records_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
 # Gating faults that no port shows, each caught by the bank bench or the record bench. The sign-off bench check
-# runs only the design's own bench, so each fault runs its bench's make target as an own test.
+# runs only the design's own bench, so each fault runs its bench's make target as an own test. The sign-off copy
+# points the source trees' build links at the copy by absolute paths, which the source step refuses, so each
+# build first puts the narrow speed grade's link back to ../.. before the 2.3 tree is copied from it.
 
 # Bank read gate enable stuck at 1
 [[fault]]
 name = "bank_read_gate_stuck"
 patch = "tests/faults/bank_read_gate_stuck.patch"
-build = "make lowpower-source lowpower-bank-bench-source"
+build = "ln -sfn ../.. build/fast-narrow/src/build && make lowpower-source lowpower-bank-bench-source"
 command = "make lowpower-bank-bench"
 says = "BENCH FAIL: read clock 1 with 1 edges after the clock edge, the rule says gated"
 release = true
@@ -75,7 +77,7 @@ release = true
 [[fault]]
 name = "bank_write_gate_stuck"
 patch = "tests/faults/bank_write_gate_stuck.patch"
-build = "make lowpower-source lowpower-bank-bench-source"
+build = "ln -sfn ../.. build/fast-narrow/src/build && make lowpower-source lowpower-bank-bench-source"
 command = "make lowpower-bank-bench"
 says = "BENCH FAIL: write clock 1 with 1 edges after the clock edge, the rule says gated"
 release = true
@@ -84,7 +86,7 @@ release = true
 [[fault]]
 name = "bank_skipped_drain_forward"
 patch = "tests/faults/bank_skipped_drain_forward.patch"
-build = "make lowpower-source lowpower-bank-bench-source"
+build = "ln -sfn ../.. build/fast-narrow/src/build && make lowpower-source lowpower-bank-bench-source"
 command = "make lowpower-bank-bench"
 says = "in the 2.3 bank and"
 release = true
@@ -93,7 +95,7 @@ release = true
 [[fault]]
 name = "bank_read_gate_reset"
 patch = "tests/faults/bank_read_gate_reset.patch"
-build = "make lowpower-source lowpower-bank-bench-source"
+build = "ln -sfn ../.. build/fast-narrow/src/build && make lowpower-source lowpower-bank-bench-source"
 command = "make lowpower-bank-bench"
 says = "BENCH FAIL: read clock x with 1 edges after the clock edge, the rule says open"
 release = true
@@ -102,7 +104,7 @@ release = true
 [[fault]]
 name = "records_sums_gate_stuck"
 patch = "tests/faults/records_sums_gate_stuck.patch"
-build = "make lowpower-source"
+build = "ln -sfn ../.. build/fast-narrow/src/build && make lowpower-source"
 command = "make lowpower-records-bench"
 says = "BENCH FAIL: sums memory clock 1 with 1 edges after the clock edge, ce_in and reset say gated"
 release = true
