@@ -44,6 +44,21 @@ bwm-fast,setup_slack_ns,0.033205
 bwm-fast,synth_cells,58691
 bwm-fast,timed_endpoints,51140
 bwm-fast,wire_length_um,492477
+bwm-fast-lowpower,bench_cycles,7315
+bwm-fast-lowpower,bench_records_per_cycle,8
+bwm-fast-lowpower,cell_area_um2,10778.4
+bwm-fast-lowpower,core_area_um2,25110.4
+bwm-fast-lowpower,die_area_um2,26087.8
+bwm-fast-lowpower,excepted_endpoints,284
+bwm-fast-lowpower,exceptions,12
+bwm-fast-lowpower,hold_slack_ns,0.001515
+bwm-fast-lowpower,max_delays_ns,0.8333
+bwm-fast-lowpower,period_ns,0.8333
+bwm-fast-lowpower,power_mw,56.5783
+bwm-fast-lowpower,setup_slack_ns,0.024471
+bwm-fast-lowpower,synth_cells,59212
+bwm-fast-lowpower,timed_endpoints,51688
+bwm-fast-lowpower,wire_length_um,515295
 bwm-fast-narrow,bench_cycles,7315
 bwm-fast-narrow,bench_records_per_cycle,8
 bwm-fast-narrow,cell_area_um2,10594.7
