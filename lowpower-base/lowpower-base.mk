@@ -181,7 +181,7 @@ lowpower-base-power-window:
 	signoff run signoff/bwm-fast-lowpower-window.toml --only power --out $(LPB_WINDOW)
 	$(MAKE) lowpower-clock-share LP_MEMORY_USE=$(LPB_MEMORY_USE) LP_RUN_REPORT=$(LPB_RUN)/report.json SHARE_RUN=$(LPB_WINDOW) \
 	    SHARE_COLUMN=window
-	$(MAKE) lowpower-power-table LP_WINDOW_METAL=$(LP_WINDOW_LOWPOWER) LP_WINDOW_LOWPOWER=$(LPB_WINDOW)
+	$(MAKE) lowpower-power-table LP_WINDOW_METAL=$(LP_WINDOW_LOWPOWER) LP_WINDOW_LOWPOWER=$(LPB_WINDOW) LP_POWER_LABELS="2.3 2.4"
 
 # Whole sign-off of the base revision: its layout and views, the netlist digest and its bad input, equivalence of
 # the final netlist with its RTL, the own checks, the floorplan check, the spare rule and its bad input, the memory

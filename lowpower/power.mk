@@ -41,8 +41,9 @@ lowpower-power-window:
 lowpower-power-table:
 	$(lp_power_table)
 
+LP_POWER_LABELS ?= 2.2 2.3
 define lp_power_table
-@printf '%-24s %14s %14s\n' figure 2.2 2.3
+@printf '%-24s %14s %14s\n' figure $(LP_POWER_LABELS)
 @for figure in $(LP_POWER_FIGURES); do \
     line=$$(printf '%-24s' $$figure); \
     for run in $(LP_WINDOW_METAL) $(LP_WINDOW_LOWPOWER); do \
