@@ -44,3 +44,8 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 20_merge_a10,319032c,final,23.2,0.0,4.7,0,0,10634.1,"density 0.56, capture gates' root buffers kept; memory clocks -77 to -55 ps, bank loop +58.4 ps, gate enables +55.4 ps, 16 hold buffers on memory chains; the flow's own figures"
 20_record,e9d0588,sign-off,33.0,0.0,3.9,0,0,10779.7,"low-power revision, record run: SIGNOFF PASS, 28 checks; 56.2 mW on the workload run (2.2: 108.2), 62.9 mW in the traffic window (2.2: 113.0); memory clock shares equal the model's count on all 18 pins; memory clocks -78 to -52 ps, bank loop +58.5 ps, 16 hold buffers on memory inputs; IR 0.31 %, 0.35 %; tap +61.0, over-limit +69.0 ps"
 21_release_2_3,47a4629,sign-off,33.0,0.0,3.9,0,0,10779.7,"release 2.3: make signoff from a clean checkout in 1 h 40 min; eight earlier layouts byte-identical to their releases; SIGNOFF PASS with the release bars and the record check (29 checks), final DEF identical to the record run; own checks, equivalence, spare check, memory timing, bank and record benches with their bad inputs, pins, clock shares, window power 62.9 mW, DRC stand-in pass on 141 windows; CI 48 min"
+22_base_a1,b954935,cts,,,,,,,"2.3 flow in the base outline at density 0.58 with a reach check on the memory gates: stopped at the tree, the stamp memory's gates 70.2 um from its pin"
+22_base_a2,b954935,route,17.6,0.0,,4,,,"nearest leaf whose feed stands within 60 um (stamp memory took its second); after the tree +3.8 ps setup, +5.3 ps hold, 7 clock pins over 75 ps; 4 gcell edges over the 20 % reserve in the middles of tiles 4 and 5, stopped"
+22_base_a3,b954935,route,19.3,0.0,,1,,,"2.0 reserve of 15 %, 10 % on M4: 1 gcell edge over at (130.2, 55.0) um, stopped"
+22_base_a4,f151024,final,19.4,0.0,5.8,0,0,10629.8,"density 0.56: routed with no violation; the flow's own figures; memory clocks -115 to -31 ps (slow), bank loop +66.9 ps, 5 hold buffers on memory chains, worst clock tree pin 55.9 ps"
+22_record,eaf42ca,sign-off,24.5,0.0,1.5,0,0,10778.4,"base revision, record run: SIGNOFF PASS, 28 checks; 56.6 mW on the workload run; memory clock shares equal the model's count on all 18 pins; memory clocks -117 to -33 ps, bank loop +66.6 ps, 5 hold buffers on memory chains; IR 0.37 %, 0.45 %; tap +24.5, over-limit +103.1 ps, port skew 15.5 ps; 1,220 spares (1.74 %)"
