@@ -10,8 +10,10 @@ review of the release 2.0 plan, the 1.2 GHz speed grade, W rows from
 the review of the release 2.1 plan, that speed grade in the narrow
 outline, X rows from the review of the release 2.2 plan, the spare
 cells and the metal-only change, Y rows from the review of the release 2.3
-plan, the low-power revision with gated memory clocks, and Z rows from the
-review of its specification section and of the changes made after it).
+plan, the low-power revision with gated memory clocks, Z rows from the
+review of its specification section and of the changes made after it, and
+AA rows from the review of the release 2.4 plan, the base revision of
+release 2.3; AA5 and later rows were found while the plan was carried out).
 
 .. list-table::
    :header-rows: 1
@@ -611,3 +613,86 @@ review of its specification section and of the changes made after it).
        skew of the final layout.
      - sign-off clocks check (port skew 12.8 ps of 41.7 ps), clock tree
        slew check (61.5 ps of 75 ps)
+   * - AA1
+     - Balancing the tree with the memory gates' clock pins on it puts the
+       gates on a tree of their own or balances the memory pins to the
+       register target. The memories then clock at register latency, and
+       the 2.3 attempts with gates one buffer lower gave 205 to 318 hold
+       buffers on memory inputs, two on the bank loop's write data.
+     - major
+     - The 2.3 order is kept: the gates' clock pins are off the clock while
+       the tree is built, the gates are hung by the rule, and the feed
+       drivers are upsized after. Port skew and clock tree slew are
+       measured against 2.0 and 2.3.
+     - ``make lowpower-base-memory-timing`` against 2.0: memory clocks 33 to 117 ps
+       before the register mean (slow), bank loop +66.6 ps, 5 hold buffers on
+       chains to memory inputs (2.0: 4, 2.3: 16); sign-off clocks check
+       (port skew 15.5 ps of 41.7 ps; 2.0: 14.7 ps, 2.3: 12.8 ps) and clock tree slew check (55.9 ps of 75 ps; 2.0: 57.6 ps, 2.3: 61.5 ps), runs/22
+   * - AA2
+     - The base outline was sized at freeze for 51 % of the 1.0 scan
+       netlist and macros. The 2.3 netlist fills about 51.5 % of it and
+       about 52.2 % with spares, so a floorplan check that judges 51 %
+       within 0.25 points fails on a layout whose outline is right.
+     - major
+     - The outline stays as locked. The floorplan check judges it against
+       the freeze netlist, and reports the 2.4 netlist's use with and
+       without spares.
+     - ``make lowpower-base-floorplan-check``: 50.91 % for the freeze
+       netlist (pass), 51.53 % for the 2.3 netlist and 52.10 % with spares
+       (reported)
+   * - AA3
+     - The spare rule names 2.1 coordinates (hub from x = 150 um, AXI
+       spares at x > 175 um and y > 78 um). In the base core the rule makes
+       about 1,410 spares, about 2.0 % against the spare check's 2 % bound,
+       and puts AXI flip-flop spares over tile 7. The review gave the hub
+       and record memories as about 40 um further east; the record memories
+       stand 16.3 um further east (x = 209.5 against 193.2 um), and 40 um
+       is the gap from x = 150 um to the base hub's fence.
+     - major
+     - With ``SPARES_REGIONS=derived`` the regions come from the layout's
+       bank pairs, capture fences, record memories and AXI registers. 2.2
+       and 2.3 keep the 2.1 corners.
+     - spare check on 2.4: 1,220 spares in 41 clusters, 1.74 %, reach
+       28.6 um, 4 AXI spare flip-flops among the AXI registers (the 2.1
+       corners on the same layout: 1,410, 2.00 %, fail); the release run's
+       digest comparison of the 2.2 and 2.3 final layouts
+   * - AA4
+     - The 2.0 walk to the memory pins' feed net has no reach limit and can
+       end on the clock port's net. An ICGx5 holds 75 ps of transition only
+       within about 60 um, so gates hung there drive long wires over the
+       limit, and a gate near the west edge leaves the memories' arrival
+       uncontrolled.
+     - major
+     - The 2.3 walk as the specification states it: gates within 60 um of
+       their memory, never on the clock port's net or the root buffer's
+       input. The flow stops the tree step if a gate would stand elsewhere.
+     - clock tree slew check at every pin (55.9 ps of 75 ps; 2.0: 57.6 ps, 2.3: 61.5 ps);
+       ``make lowpower-base-memory-timing``; the gates stand 17.0 to 57.8
+       um from their pins (runs/22)
+   * - AA5
+     - In the first base tree (run a1) the nearest leaf of the stamp
+       memory hung from a buffer 70.2 um from its pin, so the 2.3 walk
+       stood its gates out of reach. The check of AA4 stopped the run.
+     - medium
+     - Each memory takes the nearest leaf whose feed lets its gates stand
+       within 60 um of the pin and off the port's net; the flow stops if no
+       leaf does. In the released tree every memory took its nearest leaf.
+     - runs/22, runs a1 and a2; the tree step's log of the release run
+   * - AA6
+     - The floorplan check follows at most eight buffers from a scan input,
+       and hold repair put nine in a row on ``scan_in_i[3]`` of 2.4, so the
+       check called a whole chain broken.
+     - low
+     - The 2.4 copy of the check follows up to 16. The chains themselves
+       were traced buffer by buffer on the layout.
+     - floorplan check of 2.4 (16 chains of 779 to 782); the own scan check
+       and shift of every chain
+   * - AA7
+     - A sign-off fault is planted in a copy whose source trees' build links
+       are absolute, which the source copy step refuses, so a fault would
+       stop in its build rather than fail its bench.
+     - low
+     - Each fault's build first puts the narrow speed grade's build link
+       back to a relative one.
+     - faults check of the release run, 5 of 5 caught
+

@@ -543,6 +543,117 @@ requirements' 613 ps, 71.4 ps less would be left inside the block: the tap
 inputs would miss by 10.4 ps and the over-limit outputs by 2.4 ps. Confirm
 the budget with the fabric before you take this layout.
 
+Release 2.4
+-----------
+
+Release 2.4 (``bwm-fast-lowpower``) is the base revision of release 2.3:
+the same netlist, laid out in the base outline with every pin where release
+2.0 has it (doc/specification.rst, section Base revision of release 2.3
+(release 2.4)). Both layouts read ``BLOCK_ID`` 0x4257_2110 and behave alike
+at every port and register, so a quadrant takes the outline that its
+floorplan has room for and keeps one driver. Take the views of one
+release for each outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - View
+     - Base outline (2.4)
+     - Narrow outline (2.3)
+     - Target
+   * - GDS, DEF
+     - ``build/bwm-fast-lowpower/final.gds``, ``final.def``
+     - ``build/bwm-fast-narrow-lowpower/final.gds``, ``final.def``
+     - ``make lowpower-base-views``, ``make lowpower-views``
+   * - netlist, SPEF
+     - ``build/bwm-fast-lowpower/6_final.v``, ``6_final.spef``
+     - ``build/bwm-fast-narrow-lowpower/6_final.v``, ``6_final.spef``
+     - the same targets
+   * - SDC of both modes, LEF, Liberty for each corner from a session of
+       its own
+     - ``build/bwm-fast-lowpower/handoff/``
+     - ``build/bwm-fast-narrow-lowpower/handoff/``
+     - the same targets
+   * - sign-off with the own checks, spare check, memory timing, benches,
+       netlist digest and power runs
+     - ``make lowpower-base-signoff``
+     - ``make lowpower-signoff``
+     - ``build/signoff/bwm-fast-lowpower/``, ``build/signoff/bwm-fast-narrow-lowpower/``
+   * - pins
+     - against 2.0, every shape (``build/handoff_compare/lowpower-base/``)
+     - against 2.1, every shape (``build/handoff_compare/lowpower/``)
+     - ``make lowpower-base-pin-compare`` also compares 2.4 with 2.3 by
+       the rules for the two outlines
+       (``build/handoff_compare/lowpower-base-vs-narrow/``)
+
+The two layouts keep the outlines' pin rule: north, south and west pins at
+the same places, east pins in the same order and moved with the edge, and
+no north or south pin in the eastern tenth. The constraints and their
+budgets are the same files. What differs is the layout, and with it the
+figures below (record runs of both, slow-corner setup, fast-corner hold,
+power and IR drop at the typical corner on the workload run):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 2.4 base
+     - 2.3 narrow
+     - 2.0 base (1.1 function)
+   * - setup, worst path
+     - +24.5 ps (tap 7 input)
+     - +33.0 ps
+     - +33.2 ps
+   * - hold, worst path
+     - +1.5 ps (scan input of a gated register)
+     - +3.9 ps
+     - +5.8 ps
+   * - tap input slack (541.6 ps outside)
+     - +24.5 ps
+     - +61.0 ps
+     - +33.2 ps
+   * - over-limit output slack (541.6 ps outside)
+     - +103.1 ps
+     - +69.0 ps
+     - +99.2 ps
+   * - port skew (limit 41.7 ps)
+     - 15.5 ps
+     - 12.8 ps
+     - 14.7 ps
+   * - clock tree slew, worst pin (limit 75 ps)
+     - 55.9 ps
+     - 61.5 ps
+     - 57.6 ps
+   * - power, whole workload run
+     - 56.6 mW
+     - 56.2 mW
+     - 108.9 mW
+   * - power, traffic window
+     - 63.3 mW
+     - 62.9 mW
+     - not run
+   * - IR drop, VDD and VSS
+     - 0.37 %, 0.45 %
+     - 0.31 %, 0.35 %
+     - 1.09 %, 1.06 %
+
+The tap inputs of 2.4 keep less slack than those of 2.3, because their
+port paths carry more hold buffers: six on the worst one, and 1,256 on the
+capture stage against 970 in 2.3. The capture registers clock within 13 ps
+of the register mean, and the input delay's minimum of 0 then asks for the
+buffers at the fast corner. At the requirements' 613 ps, rather than 65 % of the period, 71.4
+ps less would be left inside the block: the 2.4 tap inputs would miss by
+46.9 ps and the over-limit outputs keep +31.7 ps. Confirm the budget with
+the fabric before you take either layout.
+
+Memory clocks. The 18 gates of 2.4 stand 17.0 to 57.8 um from their pins,
+on five feed nets, and the memories clock 33 to 117 ps before the register
+mean at the slow corner (2.3: 52 to 78 ps). The gates of bank 6 and the
+stamp memory hang one level below the root buffer, so those two clock
+earliest. Five hold buffers end on chains to memory inputs (2.3: 16).
+
 Estimates
 ---------
 

@@ -247,6 +247,11 @@ gating). Its ``BLOCK_ID`` reads 0x4257_2110, because ``BLOCK_ID`` names the
 programming model, which release 2.3 does not change, so software and the
 2.2 testbench take the two releases alike.
 
+Release 2.4 is the same netlist as release 2.3 in the base outline, with
+the pins of release 2.0. Both layouts of this function, 2.3 narrow and 2.4
+base, read ``BLOCK_ID`` 0x4257_2110 and behave alike at every port, so
+software can't tell the two outlines apart and doesn't need to.
+
 The interrupt level is the OR of every bit of ``IRQ_STATUS`` AND
 ``IRQ_ENABLE`` and of ``OVER_LIMIT_STATUS`` AND ``OVER_LIMIT_IRQ_ENABLE``,
 taken from the values at a core edge e. ``irq_o`` takes the level at the
@@ -300,10 +305,10 @@ changes (see Timestamp).
      - ``BLOCK_ID``
      - RO
      - 0x4257_1110 (0x4257_2110 in the release 2.2 metal-only change and
-       in release 2.3)
+       in releases 2.3 and 2.4)
      - constant: 31..16 0x4257, 15..12 ``MINOR`` (1; 0 in release 1.0,
-       2 in the metal-only change of release 2.2 and in release 2.3, which
-       read 0x4257_2110), 11..8 ``MAJOR`` (1), 7..0 ``g_MONITORS``; compare
+       2 in the metal-only change of release 2.2 and in releases 2.3 and
+       2.4, which read 0x4257_2110), 11..8 ``MAJOR`` (1), 7..0 ``g_MONITORS``; compare
        ``MAJOR`` first, then ``MINOR``
    * - 0x0004
      - ``BUCKET_LENGTH``

@@ -3,9 +3,41 @@ Release notes
 
 Every release of Loiblpass-BWM is one commit, signed off by a single
 ``make signoff`` from a clean checkout with an empty build folder and the
-thread counts that the Makefile pins. The sign-off figures of all releases
-up to 2.1 are gathered in the last section, and the README holds those of
-the current ones.
+thread counts that the Makefile pins. The sign-off figures of releases 1.0
+to 2.1, and of 2.2 and 2.3, are gathered in the last two sections. The
+README holds those of the requirements' clock (1.1) and of the current
+speed grade (2.4 base and 2.3 narrow).
+
+Release 2.4
+-----------
+
+Release 2.4 is ``bwm-fast-lowpower``, the base revision of release 2.3:
+the 2.3 netlist, unchanged and checked by digest, laid out in the base
+outline with every pin where release 2.0 has it (doc/specification.rst,
+section Base revision of release 2.3 (release 2.4)). Its function and
+``BLOCK_ID`` (0x4257_2110) are those of 2.3.
+
+* The memory clock gates follow the 2.3 rule, and each memory takes the
+  nearest leaf whose feed lets its gates stand within 60 um of its pin.
+* The global route keeps the 2.0 reserve (15 %, 10 % on M4), and placement
+  the 2.3 density of 0.56, each after a run that went over the reserve
+  without it (runs/22_base_revision.rst).
+* The spare rule finds its regions in the layout: 1,220 spares, 1.74 % of
+  the logic cells. Releases 2.2 and 2.3 keep the 2.1 corners.
+* Sign-off plants five faults of the gating at a release, each caught by
+  the bank or the record bench (review row Z4).
+
+The figures are those of the record run at eaf42ca: setup +24.5 ps, hold
++1.5 ps, tap input +24.5 ps, over-limit output +103.1 ps, port skew 15.5
+ps, clock tree slew 55.9 ps, 56.6 mW on the whole workload run, and an IR
+drop of 0.37 % and 0.45 %. The memory clock shares equal those of 2.3 on
+all 18 pins. The release run is described in runs/23_release_2_4.rst.
+
+Against release 2.3, the duplicates tool reports four pairs, each of the
+same shape with other names: the 2.4 make include's spare insertion recipe
+beside those of 2.3 and 2.2, its netlist copy beside that of 2.1, and its
+source copy beside that of 2.2. They stay as copies, so that the recipes of
+the released layouts are not edited.
 
 Release 2.3
 -----------
@@ -286,3 +318,32 @@ from the record run of e5a7a21, which the release run gave again
 Every scan chain shifts in every configuration. The 2.0 hold buffers are
 1,308 at the tap capture, 4 on memory inputs and 3,384 elsewhere, and those
 of 2.1 are 1,214, 125 and 3,018.
+
+Figures of releases 2.2 and 2.3
+-------------------------------
+
+The two 2.2 columns come from the record runs of release 2.2, the
+spare-cell layout's at 60977ad and the metal-only change's at 93221cc
+(runs/18_spares_and_metal_change.rst), and the 2.3 column from the record
+run at e9d0588 (runs/20_memory_clock_gating.rst). All three were given
+again by their release runs. Power and IR drop rest on the memories'
+typical views and are estimates.
+
+.. csv-table::
+   :header: "Figure", "Target (limit)", "2.2 spare-cell layout", "2.2 metal-only change", "2.3 low-power revision"
+   :widths: 20 22 19 19 20
+
+   "core clock period", "833.3 ps", "833.3 ps", "833.3 ps", "833.3 ps"
+   "setup slack, slow corner, both modes", "no violation, 28 ps uncertainty, 5 % OCV", "+27.3 ps", "+26.9 ps", "+33.0 ps"
+   "hold slack, fast corner, both modes", "no violation, 8 ps uncertainty", "+5.8 ps", "+5.8 ps", "+3.9 ps"
+   "tap input slack", "no violation with 65 % of the period outside the block", "+65.2 ps", "+62.5 ps", "+61.0 ps"
+   "over-limit output slack", "no violation with 65 % of the period outside the block", "+79.2 ps", "+67.2 ps", "+69.0 ps"
+   "port skew (port registers from the mean clock arrival)", "41.7 ps", "6.3 ps", "6.4 ps", "12.8 ps"
+   "utilization (scan netlist and macros)", "55 % narrow", "55.26 % (spares add 0.61 points of placed area)", "as the spare-cell layout", "55.57 % (with spares)"
+   "cells, final layout", "at most 100,000", "70,123", "70,123 (no cell added)", "70,236 (1,195 spares)"
+   "SLVT share", "at most 25 %", "7.7 %", "7.7 %", "7.9 %"
+   "power, workload run, typical corner", "estimate; 2.3: at most 75.0 mW", "108.2 mW", "108.2 mW", "56.2 mW"
+   "static IR drop, VDD and VSS", "3 % per rail", "0.94 %, 1.04 %", "0.94 %, 1.04 %", "0.31 %, 0.35 %"
+   "clock tree slew, worst pin, slow corner", "75 ps on every clock tree pin", "53.7 ps", "53.7 ps", "61.5 ps"
+   "clock pin slew at the registers, typical corner", "60 ps", "35.2 ps", "34.6 ps", "37.1 ps"
+   "scan chains", "16, lengths within 5 %", "774 to 776", "774 to 776", "779 to 781"

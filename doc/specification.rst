@@ -1766,3 +1766,168 @@ measured rather than rebalanced (port skew 12.8 ps). Its placement needed a
 density of 0.56, since the tile middles went over the routing reserve at
 0.58, and its thinnest hold slack (+3.9 ps) is on a tap capture register's
 port path.
+
+Base revision of release 2.3 (release 2.4)
+------------------------------------------
+
+Release 2.4 lays out the netlist of release 2.3 in the locked base outline,
+with every pin where release 2.0 has it, so that a quadrant can take the
+low-power function in either outline. Its RTL, registers, ``BLOCK_ID``
+(0x4257_2110) and netlist are those of 2.3. The netlist file is the 2.3
+synthesis byte for byte: ``make lowpower-base-netlist`` copies it with its
+stamp, requires the copy's own synthesis stamp to match, and compares the
+two files by SHA-256. Its limits are those of 2.3 in the base outline
+(signoff/bwm-fast-lowpower.limits.toml). The build copies the 2.3 tree and
+applies the patches of lowpower-base/ (``make lowpower-base-source``); its
+routed layout lands in build/bwm-fast-lowpower-route and the final layout,
+with spares, in build/bwm-fast-lowpower.
+
+Differences from the narrow layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 22 36
+
+   * - Item
+     - 2.3 (narrow)
+     - 2.4 (base)
+     - Reason
+   * - Core
+     - 207.792 x 112.050 um
+     - 224.100 x 112.050 um
+     - the locked outlines
+   * - Pins
+     - as in 2.1
+     - as in 2.0, shape for shape
+     - the two outlines' pin rules
+   * - Macros
+     - floorplan rule of 2.1
+     - floorplan rule of 2.0
+     - the banks stand 0.05 to 0.32 um east of 2.0's, because the rule
+       sizes the tile columns from the netlist's hub area (23.862 um
+       against 23.814 um); the record memories stand as in 2.0
+   * - Placement density
+     - 0.56
+     - 0.56
+     - at the speed grade's 0.58 the global route ended one gcell edge
+       over its reserve in the middle of tile 5
+   * - Global route reserve
+     - 20 % on every layer
+     - 15 %, and 10 % on M4, as in 2.0
+     - at 20 % the global route ended four gcell edges over in the
+       middles of tiles 4 and 5
+   * - Memory clock gates
+     - nearest leaf's feed
+     - nearest leaf whose feed lets the gates stand within 60 um of the pin
+     - in one base tree a record memory's nearest leaf hung from a buffer
+       70 um away
+   * - Spare regions
+     - the 2.1 corners
+     - found in the layout
+     - the 2.1 corners gave 1,410 spares (2.00 %) in the base core and put
+       AXI spare flip-flops over tile 7
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+The gates follow the 2.3 order. Their clock pins are taken off the clock
+before the tree is built, each memory's two gates are hung beside the tree
+buffer that drives the memory's feed net, on that buffer's input, with a
+BUFx12f at each pin, and the drivers of the nets that feed gates are then
+upsized to BUFx24. The feed net is found as in 2.3, from the nearest leaf
+up to three levels, stopping below a net whose driver stands more than
+60 um from the pin.
+
+The base tree has fewer levels over the same span than the narrow one, so
+the walk can end on a leaf net whose own driver stands far from the
+memory. The flow therefore takes the leaves in order of distance and uses
+the first whose feed lets the gates stand within 60 um of the memory's
+clock pin and off the clock port's net, which is the root buffer's input.
+It stops the build if none does. The released run took the nearest leaf
+for every memory. The gates of bank 6 and the stamp memory hang on a net
+of the first level below the root buffer, 37.6 and 53.5 um from their
+pins, so those two memories take their edge earliest (runs/22).
+
+Spare regions
+~~~~~~~~~~~~~
+
+The spare rule of release 2.2 keeps its cluster contents, pitches and
+reach. With ``SPARES_REGIONS=derived`` its corners come from the layout
+itself. The hub starts at the west edge of the bank pair of tiles 6 and 7,
+because the routed database holds no tile fences and the bank pairs stand
+on every other tile boundary. The rollers start halfway up the tiles above
+the capture fences, and the broadcast clusters and the hub's south edge
+stand in the middle of the southern half. The AXI spare flip-flops go into
+the two hub clusters nearest the median AXI register, found by tracing
+``clk_axi_i`` through its buffers and gates. Releases 2.2 and 2.3 keep the
+2.1 corners, so their layouts are rebuilt byte for byte. In the base core
+the rule gives 1,220 spares in 41 clusters, 1.74 % of the logic cells,
+with every point of the core within 28.6 um of a cluster.
+
+Utilization
+~~~~~~~~~~~
+
+The base outline was sized at freeze for 51 % of the 1.0 scan netlist and
+the macros. The floorplan check judges the outline against that netlist
+(50.91 %) and reports the use of the 2.3 netlist, 51.53 % of the core,
+and 52.10 % with the 144.9 um2 of spares and their ties. The outline is
+locked, so the points that the gating logic and the spares add are
+reported and not judged.
+
+Verification of the base revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The function's tests are those of release 2.3: the locked bench with the
+2.2 patches, the ``bank_gaps`` case, and the bank and record benches with
+their bad inputs. The final netlist is proved equal to the RTL, and the
+netlist digest check holds the layout to the 2.3 synthesis. Sign-off plants
+five faults of the gating at a release (``[[fault]]`` in
+signoff/bwm-fast-lowpower.toml, patches in tests/faults/). Each changes no
+port, and each must fail the bench named:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Fault
+     - Change to lowpower/rtl.patch
+     - Caught by
+   * - ``bank_read_gate_stuck``
+     - bank read gate enable held at 1
+     - bank bench, read clock against its rule
+   * - ``bank_write_gate_stuck``
+     - bank write gate enable held at 1
+     - bank bench, write clock against its rule
+   * - ``bank_skipped_drain_forward``
+     - a skipped drain loads the forward word (review row Y1)
+     - bank bench, stale bytes against the 2.2 bank
+   * - ``bank_read_gate_reset``
+     - the reset term dropped from the read gate's enable
+     - bank bench, read clock open in reset
+   * - ``records_sums_gate_stuck``
+     - the sums memory's gate enable held at 1
+     - record bench, sums memory clock against its enable
+
+The read gate's reset term was chosen because the read data register is
+the only memory state that feeds the bank's logic. Without the term it
+keeps its power-up value through a reset.
+
+Beside sign-off, ``make lowpower-base-signoff`` runs the own checks, the
+floorplan check, the spare check and its bad input, the memory timing
+against 2.0, both pin comparisons, the memory clock shares against the
+model's count, and the power run on the traffic window.
+
+One mutant that sign-off draws survives in 2.3 and 2.4: the empty-drain
+compare ``drain_bytes_i == '0`` stuck at 1. A pre-counter counts bytes
+only with a request and is drained before its request count can wrap, so a
+drain with bytes always has requests, and no input at the ports can tell
+the mutant from the design.
+
+The base revision has the thinnest hold slack of any release, +1.5 ps at
+the fast corner, on a scan input into a register behind a configuration
+clock gate, and its tap inputs keep +24.5 ps of setup, with up to six hold
+buffers on a port path and 1,256 on the capture stage (2.3: 970). Both
+meet the locked limits, and neither was worked on. Its global route keeps
+the smaller reserve of release 2.0, so an ECO on it has less room to route
+than on 2.3.
