@@ -11,7 +11,8 @@ speed grade (2.4 base and 2.3 narrow).
 Release 2.4
 -----------
 
-Release 2.4 is ``bwm-fast-lowpower``, the base revision of release 2.3:
+Release 2.4 is commit 49c86d3 (tag v2.4), ``bwm-fast-lowpower``, the base
+revision of release 2.3:
 the 2.3 netlist, unchanged and checked by digest, laid out in the base
 outline with every pin where release 2.0 has it (doc/specification.rst,
 section Base revision of release 2.3 (release 2.4)). Its function and
@@ -31,7 +32,16 @@ The figures are those of the record run at eaf42ca: setup +24.5 ps, hold
 +1.5 ps, tap input +24.5 ps, over-limit output +103.1 ps, port skew 15.5
 ps, clock tree slew 55.9 ps, 56.6 mW on the whole workload run, and an IR
 drop of 0.37 % and 0.45 %. The memory clock shares equal those of 2.3 on
-all 18 pins. The release run is described in runs/23_release_2_4.rst.
+all 18 pins.
+
+``make signoff`` at 49c86d3 ran 1 hour 33 minutes from a clean checkout and
+gave, with the release bars, the five gating faults and the record check
+(runs/23_release_2_4.rst)::
+
+   SIGNOFF PASS bwm-fast-lowpower: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The nine earlier layouts, 2.3 among them, came out byte for byte as
+released against runs/release_layouts.sha256.
 
 Against release 2.3, the duplicates tool reports four pairs, each of the
 same shape with other names: the 2.4 make include's spare insertion recipe

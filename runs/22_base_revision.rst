@@ -151,7 +151,8 @@ for the sign-off command, gave (runs/signoff/bwm-fast-lowpower_report.txt)::
 The command refuses ``--release`` and ``--record`` in one run, so the five
 faults, which are planted only at a release, were run through sign-off's
 own fault check on a copy of the configuration without ``release = true``
-(5 of 5 caught) and are run for the release in runs/23. Everything beside
+(5 of 5 caught). The release run planted them under the release bars, and
+each was caught there too (runs/23_release_2_4.rst). Everything beside
 the command passed or failed as it should: the netlist digest and its bad
 input, EQUIVALENT, 16 chains of 779 to 782 with the shift through each,
 the four-state run, SLVT 8.4 %, the clock tree slew check, the floorplan
