@@ -31,6 +31,7 @@ include eco/eco.mk
 -include lowpower/power.mk
 -include lowpower-base/lowpower-base.mk
 include scripts/reports.mk
+-include handoff/views.mk
 
 .PHONY: synth equivalence-synth FORCE
 FORCE:
@@ -155,7 +156,7 @@ release-compare:
 	    if [ "$$actual" = "$$digest" ]; then echo "release-compare: PASS, $$path is the layout of release $$release"; \
 	    else echo "release-compare: FAIL, $$path differs from release $$release ($$actual)"; status=1; fi; \
 	done < $(RELEASE_DIGESTS); \
-	grep -c '^[0-9a-f]' $(RELEASE_DIGESTS) | grep -qx 9 || { echo "release-compare: FAIL, expected 9 digests"; status=1; }; \
+	grep -c '^[0-9a-f]' $(RELEASE_DIGESTS) | grep -qx 10 || { echo "release-compare: FAIL, expected 10 digests"; status=1; }; \
 	exit $$status
 
 # Every earlier release signed off in full: its layouts to GDS and views, its own checks, the sign-off command,

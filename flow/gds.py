@@ -75,7 +75,10 @@ def main():
     if not pin_shapes or not labels:
         sys.exit("gds: the top cell has no pin shapes or no labels")
 
-    layout.write(arguments.gds)
+    # Write no time stamps, so that a rebuilt GDS is byte for byte the same
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(arguments.gds, save)
     print("gds: wrote %s" % arguments.gds)
 
 
