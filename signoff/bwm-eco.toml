@@ -39,3 +39,32 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 1000
+
+# Hand-off views, committed beside the layout that they model; the netlist, GDS and parasitics by their digests
+[[rebuilt]]
+committed = "views/bwm-$variant-eco/*.lef"
+built = "build/views/bwm-$variant-eco/*.lef"
+
+[[rebuilt]]
+committed = "views/bwm-$variant-eco/*.lib"
+built = "build/views/bwm-$variant-eco/*.lib"
+
+[[rebuilt]]
+committed = "views/bwm-$variant-eco/*.sdc"
+built = "build/views/bwm-$variant-eco/*.sdc"
+
+[[rebuilt]]
+committed = "views/bwm-$variant-eco/*.csv"
+built = "build/views/bwm-$variant-eco/*.csv"
+
+[[rebuilt]]
+committed = "views/bwm-$variant-eco/*.sha256"
+built = "build/views/bwm-$variant-eco/*.sha256"
+
+[[rebuilt]]
+committed = "views/bwm-$variant-eco/pin_compare/*.csv"
+built = "build/views/bwm-$variant-eco/pin_compare/*.csv"
+
+[[rebuilt]]
+committed = "views/bwm-$variant-eco/pin_compare/*.txt"
+built = "build/views/bwm-$variant-eco/pin_compare/*.txt"

@@ -108,3 +108,32 @@ build = "ln -sfn ../.. build/fast-narrow/src/build && make lowpower-source"
 command = "make lowpower-records-bench"
 says = "BENCH FAIL: sums memory clock 1 with 1 edges after the clock edge, ce_in and reset say gated"
 release = true
+
+# Hand-off views, committed beside the layout that they model; the netlist, GDS and parasitics by their digests
+[[rebuilt]]
+committed = "views/bwm-fast-lowpower/*.lef"
+built = "build/views/bwm-fast-lowpower/*.lef"
+
+[[rebuilt]]
+committed = "views/bwm-fast-lowpower/*.lib"
+built = "build/views/bwm-fast-lowpower/*.lib"
+
+[[rebuilt]]
+committed = "views/bwm-fast-lowpower/*.sdc"
+built = "build/views/bwm-fast-lowpower/*.sdc"
+
+[[rebuilt]]
+committed = "views/bwm-fast-lowpower/*.csv"
+built = "build/views/bwm-fast-lowpower/*.csv"
+
+[[rebuilt]]
+committed = "views/bwm-fast-lowpower/*.sha256"
+built = "build/views/bwm-fast-lowpower/*.sha256"
+
+[[rebuilt]]
+committed = "views/bwm-fast-lowpower/pin_compare/*.csv"
+built = "build/views/bwm-fast-lowpower/pin_compare/*.csv"
+
+[[rebuilt]]
+committed = "views/bwm-fast-lowpower/pin_compare/*.txt"
+built = "build/views/bwm-fast-lowpower/pin_compare/*.txt"

@@ -59,3 +59,32 @@ plusargs = ["+seed=1 +memory=same", "+seed=2 +buckets=short", "+seed=3 +counts=a
 top = "bwm_records_tb"
 files = ["lowpower/bwm_records_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# Hand-off views, committed beside the layout that they model; the netlist, GDS and parasitics by their digests
+[[rebuilt]]
+committed = "views/bwm-fast-narrow-lowpower/*.lef"
+built = "build/views/bwm-fast-narrow-lowpower/*.lef"
+
+[[rebuilt]]
+committed = "views/bwm-fast-narrow-lowpower/*.lib"
+built = "build/views/bwm-fast-narrow-lowpower/*.lib"
+
+[[rebuilt]]
+committed = "views/bwm-fast-narrow-lowpower/*.sdc"
+built = "build/views/bwm-fast-narrow-lowpower/*.sdc"
+
+[[rebuilt]]
+committed = "views/bwm-fast-narrow-lowpower/*.csv"
+built = "build/views/bwm-fast-narrow-lowpower/*.csv"
+
+[[rebuilt]]
+committed = "views/bwm-fast-narrow-lowpower/*.sha256"
+built = "build/views/bwm-fast-narrow-lowpower/*.sha256"
+
+[[rebuilt]]
+committed = "views/bwm-fast-narrow-lowpower/pin_compare/*.csv"
+built = "build/views/bwm-fast-narrow-lowpower/pin_compare/*.csv"
+
+[[rebuilt]]
+committed = "views/bwm-fast-narrow-lowpower/pin_compare/*.txt"
+built = "build/views/bwm-fast-narrow-lowpower/pin_compare/*.txt"
