@@ -32,6 +32,8 @@ include eco/eco.mk
 -include lowpower-base/lowpower-base.mk
 include scripts/reports.mk
 -include handoff/views.mk
+-include handoff/model_check.mk
+-include handoff/abstract_check.mk
 
 .PHONY: synth equivalence-synth FORCE
 FORCE:
@@ -80,7 +82,8 @@ early-check: $(BUILD)/3_place.odb
 # the function checks and placement of the 2.0 speed grade, the lock, design and placement of the narrow speed
 # grade, the lock and design of the spare-cell layout, the lock, design and patched bench of the metal-only
 # change with the base-layer comparison's test, the lock, design, bench and placement of the low-power revision
-# with its bank and record benches, the lock, design, netlist digest and placement of its base revision, both
+# with its bank and record benches, the lock, design, netlist digest and placement of its base revision, the
+# hand-off checks' shell generator and bad inputs on small inputs of their own, both
 # 1.0 variants through placement with their checks, the
 # pins of the two placed layouts side by side, and the own checks on the base's placed layout
 .PHONY: ci-layout
@@ -94,6 +97,7 @@ ci:
 	$(MAKE) metal-ci
 	$(MAKE) lowpower-ci
 	$(MAKE) lowpower-base-ci
+	$(MAKE) handoff-check-ci
 	$(MAKE) ci-layout VARIANT=base
 	$(MAKE) ci-layout VARIANT=narrow
 	$(MAKE) pin-compare-placed
@@ -106,27 +110,56 @@ ci-layout:
 	$(MAKE) early-check
 	$(MAKE) floorplan-check
 
-# Whole sign-off of release 2.4: the nine earlier layouts rebuilt and each final DEF compared with the digest
-# of its release; then the base revision of release 2.3 to GDS and views, with the own checks, the sign-off
-# command and two further draws of its DRC windows; last the DRC stand-in on its final layout beside the
-# stand-in's bad input. The sign-off run applies the release bars; SIGNOFF_FLAGS=--record writes the figures instead. make
+# Whole sign-off of release 2.5: every earlier layout rebuilt and each final DEF compared with the digest of
+# its release, then the hand-off views of the four delivered layouts. The four configurations are then signed
+# off two at a time, each with its own checks, the sign-off command, two further DRC draws and the DRC
+# stand-in, beside the views' model and abstract checks in the first pair and their bad inputs in the second.
+# The sign-off runs apply the release bars; SIGNOFF_FLAGS=--record writes the figures instead. make
 # signoff-earlier signs off the earlier releases in full, as their own make signoff did.
 .PHONY: signoff signoff-earlier signoff-variant signoff-checks signoff-run release-layouts release-compare
+.PHONY: $(addprefix signoff-release-,1.1-base 1.1-narrow 2.4 2.3)
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_CONFIG ?= signoff/bwm.toml
 SIGNOFF_VARIANT ?= $(VARIANT)
 DRC_SEEDS := 2 3
 DRC_JOBS ?= 3
+SIGNOFF_PAIR := SIGNOFF_JOBS=5 DRC_JOBS=2 DRC_STANDIN_JOBS=3
 signoff:
-	status=0; standins=""; \
+	status=0; \
 	$(MAKE) -k release-layouts || status=1; \
+	$(MAKE) -k eco-views VARIANT=base || status=1; \
+	$(MAKE) -k eco-views VARIANT=narrow || status=1; \
+	$(MAKE) -k lowpower-views || status=1; \
+	$(MAKE) -k lowpower-base-views || status=1; \
 	$(MAKE) release-compare || status=1; \
-	$(MAKE) -k lowpower-base-signoff || status=1; \
-	$(drc_standin_background) fast-lowpower; \
+	$(MAKE) -j 2 views || status=1; \
+	$(MAKE) -k -j 3 --output-sync=target signoff-release-1.1-base signoff-release-2.4 handoff-check \
+	    $(SIGNOFF_PAIR) || status=1; \
+	$(MAKE) -k -j 3 --output-sync=target signoff-release-1.1-narrow signoff-release-2.3 handoff-check-bad \
+	    $(SIGNOFF_PAIR) || status=1; \
 	$(MAKE) drc-standin-bad VARIANT=fast-lowpower || status=1; \
-	for pid in $$standins; do wait $$pid || status=1; done; \
-	cat build/signoff/drc-standin-fast-lowpower.log; \
+	cat $(foreach variant,base-eco narrow-eco fast-lowpower fast-narrow-lowpower,build/signoff/drc-standin-$(variant).log); \
+	exit $$status
+
+# One delivered configuration signed off in full, then the DRC stand-in on the windows that its draws left
+signoff-release-1.1-base signoff-release-1.1-narrow: signoff-release-1.1-%:
+	status=0; \
+	$(MAKE) -k eco-signoff-variant VARIANT=$* || status=1; \
+	$(MAKE) drc-standin VARIANT=$*-eco > build/signoff/drc-standin-$*-eco.log 2>&1 || status=1; \
+	exit $$status
+
+signoff-release-2.4:
+	status=0; \
+	$(MAKE) -k lowpower-base-signoff || status=1; \
+	$(MAKE) drc-standin VARIANT=fast-lowpower > build/signoff/drc-standin-fast-lowpower.log 2>&1 || status=1; \
+	exit $$status
+
+signoff-release-2.3:
+	status=0; \
+	$(MAKE) -k lowpower-signoff || status=1; \
+	$(MAKE) drc-standin VARIANT=fast-narrow-lowpower > build/signoff/drc-standin-fast-narrow-lowpower.log 2>&1 \
+	    || status=1; \
 	exit $$status
 
 # The final layouts of releases 1.0 (both outlines), 1.1 (both outlines), 2.0, 2.1, 2.2 (the spare-cell layout
@@ -187,6 +220,9 @@ signoff-earlier:
 	$(MAKE) -k lowpower-signoff || status=1; \
 	$(drc_standin_background) fast-narrow-lowpower; \
 	$(MAKE) drc-standin-bad VARIANT=fast-narrow-lowpower || status=1; \
+	$(MAKE) -k lowpower-base-signoff || status=1; \
+	$(drc_standin_background) fast-lowpower; \
+	$(MAKE) drc-standin-bad VARIANT=fast-lowpower || status=1; \
 	for pid in $$standins; do wait $$pid || status=1; done; \
 	cat $(foreach variant,$(DRC_STANDIN_VARIANTS),build/signoff/drc-standin-$(variant).log); \
 	exit $$status
@@ -194,7 +230,7 @@ signoff-earlier:
 # Start the DRC stand-in of one final layout in the background, once its sign-off draws are done, so that it
 # runs beside the next configuration's sign-off: $(drc_standin_background) VARIANT
 DRC_STANDIN_VARIANTS := base narrow base-eco narrow-eco fast fast-narrow fast-narrow-spares fast-narrow-metal \
-    fast-narrow-lowpower
+    fast-narrow-lowpower fast-lowpower
 drc_standin_background = mkdir -p build/signoff; run_standin() { \
     { $(MAKE) drc-standin VARIANT=$$1 > build/signoff/drc-standin-$$1.log 2>&1; } & standins="$$standins $$!"; }; \
     run_standin

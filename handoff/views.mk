@@ -72,3 +72,20 @@ VIEWS_STEP=$(4) VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_DIR=build/views/$(1) VIE
 endef
 
 $(foreach design,$(VIEWS_DESIGNS),$(eval $(call views_rules,$(design))))
+
+# The views against the layouts that they model: each model against flat timing, each abstract against its
+# layout, as the project's own check
+.PHONY: handoff-check handoff-check-bad handoff-check-ci
+handoff-check:
+	status=0; \
+	for design in $(VIEWS_DESIGNS); do \
+	    $(MAKE) handoff-model-check D=$$design || status=1; \
+	    $(MAKE) handoff-abstract-check D=$$design || status=1; \
+	done; \
+	exit $$status
+
+handoff-check-bad:
+	$(MAKE) -k handoff-model-check-bad handoff-abstract-check-bad
+
+handoff-check-ci:
+	$(MAKE) -k handoff-model-check-ci handoff-abstract-check-ci
