@@ -188,7 +188,9 @@ def main():
                 "gives at that port (input_transitions.csv): %s, the other inputs %.1f to %.1f ps." % (
                     ", ".join(clock_slews), min(data), max(data)),
                 "The top level must drive every input with a transition no slower than that.",
-                "Outputs were characterised into 4 fF. Arcs carry the block's own derates."]
+                "Outputs were characterised into 4 fF. Setup and hold arcs hold the block's derates, and",
+                "clock-to-output and clock tree arcs hold none: derate this cell by 0.95 early and 1.05 late",
+                "(set_timing_derate -cell_delay), and give its clocks the block's uncertainty, which it holds none of."]
             write(os.path.join(views, "bwm_%s_%s.lib" % (mode, corner)), liberty(read(stem + ".lib"), model))
 
             standalone = ["Stand-alone constraints " + origin,

@@ -85,7 +85,12 @@ handoff-check:
 	exit $$status
 
 handoff-check-bad:
-	$(MAKE) -k handoff-model-check-bad handoff-abstract-check-bad
+	status=0; \
+	for design in $(VIEWS_DESIGNS); do \
+	    $(MAKE) handoff-model-check-bad D=$$design || status=1; \
+	    $(MAKE) handoff-abstract-check-bad D=$$design || status=1; \
+	done; \
+	exit $$status
 
 handoff-check-ci:
 	$(MAKE) -k handoff-model-check-ci handoff-abstract-check-ci
