@@ -696,3 +696,78 @@ release 2.3; AA5 and later rows were found while the plan was carried out).
        back to a relative one.
      - faults check of the release run, 5 of 5 caught
 
+   * - AB1
+     - A model written with zero input transition or behind the
+       constraints' driving cells is not the block the top level drives: a
+       driving cell adds its delay to every arc, and zero transition leaves
+       the clock tree's first stage faster than it is. Nothing bounds how
+       far a model may stray from the flat block.
+     - major
+     - Each input's transition is set to the one that ``BUFx4_ASAP7_75t_L``
+       gives at that port, the model's header and doc/integration.rst give
+       it as a limit for the top level, and ``make handoff-check`` fails a
+       port whose model slack is more than 5 ps optimistic, or more than
+       5 ps pessimistic without a named cause.
+     - ``make handoff-check``: every checked port of the four layouts within
+       3.2 ps in both modes at three corners, 46 fF outputs within 0.4 ps;
+       the arcs moved 20 ps later and earlier fail (runs/24)
+   * - AB2
+     - Views that are only built can't be reviewed or compared with the
+       layout, and a header can't name its own commit.
+     - major
+     - The text views and the digests of netlist, GDS and parasitics are
+       committed in ``views/``, with the layout and the final DEF's digest
+       in each header, and sign-off's rebuilt check compares them with the
+       views built from the layout.
+     - two builds of the 2.4 views byte for byte equal; sign-off rebuilt
+       check, 20 of 20 on each layout (runs/24)
+   * - AB3
+     - The hand-off SDC sources a file outside the repository, and the SDC
+       as read was written without driving cells and at the slow corner
+       only.
+     - major
+     - Stand-alone SDC for each mode and corner, written with driving cells
+       from the constraints as read with one corner loaded, with the
+       reference arrivals beside them.
+     - ``make handoff-check``: equal slack at all 762 ports against the
+       constraints as read, in both modes at three corners; an SDC
+       without driving cells fails
+   * - AB4
+     - The models, abstracts and constraints of four layouts may be too
+       large to commit, and a compressed view may no longer be compared by
+       sign-off.
+     - medium
+     - The sizes were measured first (55.7 MB). Sign-off's rebuilt check
+       compares a gzipped model byte for byte only, without the Liberty
+       tolerance, so nothing is compressed.
+     - trial of the rebuilt check on gzipped and plain models (runs/24)
+   * - AB5
+     - Four full sign-offs one after the other, with the earlier layouts
+       rebuilt, may not fit the four hours of a release run.
+     - medium
+     - ``make signoff`` runs the four two at a time at five sign-off jobs
+       each, with ``make handoff-check`` and its bad inputs beside them.
+     - the release run's time (runs/25)
+   * - AB6
+     - Found by the first run of the check. Sign-off's timer counts an
+       output's capture from the reference register's late arrival for
+       setup and from its early arrival for hold, and the router gives
+       outputs a common-path credit against that register. Neither reaches
+       the top level, which sees 22 to 51 ps less margin on the over-limit
+       outputs than sign-off reports.
+     - major
+     - The numeric budgets count inputs from the late (setup) and early
+       (hold) arrival and outputs from the early (setup) and late (hold)
+       one, without credit. doc/integration.rst gives the model's margins
+       beside sign-off's. Every margin stays positive.
+     - ``make handoff-check`` (numeric budgets against the stand-alone SDC
+       without the credit, 759 of 759 ports within 0.01 ps); the sign-off
+       timer's over-limit paths of 2.4 at the slow and the fast corner
+   * - AB7
+     - Found by the first run of the check. Read with ``read_spef -path``,
+       the router drops the resistance of the block's port nets, and the
+       flat run came out up to 6.9 ps early on clock-to-output.
+     - medium
+     - The flat run reads a copy of the SPEF renamed into the shell's names,
+       and doc/integration.rst warns the top level.
+     - shell results equal to the block timed alone (runs/24)

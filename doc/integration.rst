@@ -129,73 +129,340 @@ own share grows, and you should run the drop again with your feed points.
 Hand-off views
 --------------
 
-Each revision is the variant ``base`` or ``narrow`` of one build, chosen
-with ``VARIANT`` (default ``base``). ``make signoff`` builds every view of
-both revisions from an empty build folder and signs both off; the targets
-below build one view of one revision. ``<v>`` stands for ``base`` or
-``narrow``.
+Four layouts can be placed in a quadrant. Each is handed off with the text
+views in a folder of ``views/``, which the repository holds and sign-off's
+rebuilt check compares with the views built from the layout, and with its
+netlist, GDS and parasitics, which the repository names only by their
+digests in that folder. Release 2.5 re-issued these views; the layouts are
+byte for byte those of their releases.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 52
+   :widths: 28 14 14 12 32
 
-   * - View
-     - Target
-     - Where it lands
-   * - GDS
-     - ``make gds VARIANT=<v>``
-     - ``build/bwm-<v>/final.gds``, the routed layout with the kit's
-       standard cells merged in. The memories are the kit's abstract
-       placeholders and carry no layout of their own.
-   * - layout picture
-     - ``make gds VARIANT=<v>``
-     - ``build/bwm-<v>/reports/final.png``
-   * - netlist
-     - ``make handoff VARIANT=<v>``
-     - ``build/bwm-<v>/handoff/final.v``, the routed Verilog netlist with
-       the scan chains, without fill, tap and decap cells
-   * - SDC, functional mode
-     - ``make handoff VARIANT=<v>``
-     - ``build/bwm-<v>/handoff/bwm_func.sdc`` as written, which sources
-       the sign-off command's helper for the port budgets, and
-       ``bwm_func_as_read.sdc``, the same constraints written out by the
-       router after reading them on the routed block, with every object
-       resolved
-   * - SDC, shift mode
-     - ``make handoff VARIANT=<v>``
-     - ``build/bwm-<v>/handoff/bwm_shift.sdc``
-   * - LEF abstract
-     - ``make handoff VARIANT=<v>``
-     - ``build/bwm-<v>/handoff/bwm.lef``: outline, pins and obstructions
-   * - Liberty timing model
-     - ``make handoff VARIANT=<v>``
-     - ``build/bwm-<v>/handoff/bwm_slow.lib``, ``bwm_typical.lib`` and
-       ``bwm_fast.lib``, one for each corner
-   * - SPEF
-     - ``make handoff VARIANT=<v>``
-     - ``build/bwm-<v>/handoff/bwm_slow.spef``, ``bwm_typical.spef`` and
-       ``bwm_fast.spef``. The kit has one set of extraction rules, so the
-       three files hold one extraction.
-   * - pin comparison
-     - ``make pin-compare``, after both revisions
-     - ``build/handoff_compare/summary.txt`` and ``pins.csv``: each pin's
-       layer and position in both revisions, and the verdict of each rule
+   * - Layout
+     - Release
+     - Core clock
+     - Outline
+     - Views
+   * - ``bwm-base-eco``
+     - 1.1 base
+     - 943.4 ps
+     - base
+     - ``views/bwm-base-eco/``
+   * - ``bwm-narrow-eco``
+     - 1.1 narrow
+     - 943.4 ps
+     - narrow
+     - ``views/bwm-narrow-eco/``
+   * - ``bwm-fast-lowpower``
+     - 2.4
+     - 833.3 ps
+     - base
+     - ``views/bwm-fast-lowpower/``
+   * - ``bwm-fast-narrow-lowpower``
+     - 2.3
+     - 833.3 ps
+     - narrow
+     - ``views/bwm-fast-narrow-lowpower/``
 
-Liberty models
-~~~~~~~~~~~~~~
+``make views`` writes the views of all four into ``build/views/<layout>/``
+from the final layouts that ``make signoff`` builds, and ``make
+views-<layout>`` writes one. The netlist ``bwm.v``, the GDS ``bwm.gds`` and
+the parasitics ``bwm.spef`` lie there beside the text views, and their
+digests equal the committed ``*.sha256`` files. The GDS is written without
+time stamps, so a rebuilt GDS is byte for byte the same.
 
-The three corners are the kit's: slow (SS), typical (TT) and fast (FF). Each
-model is written in a router session that loads its corner alone, so that
-no corner's delays reach another corner's model, from the functional
-constraints without their ``set_driving_cell`` lines, which would count the
-slow library's buffer into every arc. The models time the functional mode
-only. They leave out the block's exceptions that use ``-through`` or
-``-to``: the one-period bounds from ``clk_sys`` into the timestamp
-synchronizer and from the lockup latches into their scan inputs. Each raw
-reset port appears with a setup check against the clock of its
-synchronizer and no hold check (read in the base revision's slow model of
-runs/11). Arcs to and from the memories rest on the memories' typical-only
-views and are estimates.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``bwm.lef``
+     - Abstract: the die, every pin with its layer, shape and direction,
+       ``USE CLOCK`` on the three clock ports, VDD and VSS on the M8 and M9
+       straps, and obstructions over the whole block on M1 to M7 except at
+       the signal pins. M8 and M9 carry only the straps.
+   * - ``bwm_func_<corner>.lib``, ``bwm_shift_<corner>.lib``
+     - Timing models of the functional and the shift mode at the slow,
+       typical and fast corners (library ``bwm_<mode>_<corner>``, cell
+       ``bwm``)
+   * - ``bwm_func_<corner>.sdc``, ``bwm_shift_<corner>.sdc``
+     - Stand-alone constraints of the flat block for each mode and corner,
+       with every object resolved and the driving cells and loads included.
+       They source nothing. Each port budget names as ``-reference_pin`` the
+       register that the budgets chose at that corner.
+   * - ``reference_arrivals.csv``
+     - The early and late clock arrival at each of those registers, for
+       each mode, corner and clock
+   * - ``input_transitions.csv``
+     - The transition at each input from the stated driving cell, at which
+       the models were characterised
+   * - ``bwm.v.sha256``, ``bwm.gds.sha256``, ``bwm.spef.sha256``
+     - Digests of the netlist, GDS and parasitics
+   * - ``pin_compare/``
+     - Pin comparison of the pair that shares a wiring, 1.1 base with 1.1
+       narrow and 2.4 with 2.3 (section Pin comparison)
+
+Every view names its layout, release and the SHA-256 of its final DEF from
+``runs/release_layouts.sha256`` in its header. Each model and each
+stand-alone SDC was written in a router session with its corner alone,
+because a session with several corners writes the slow clock-to-output
+into the fast model. The ``handoff/`` folder in each layout's build holds
+the views of the earlier releases' flow, and for these four layouts it is
+replaced by ``views/``.
+
+Reading the views
+~~~~~~~~~~~~~~~~~
+
+Time the top level with the models one corner at a time, as sign-off does.
+In OpenSTA, for the slow corner of release 2.4:
+
+.. code-block:: tcl
+
+   read_liberty views/bwm-fast-lowpower/bwm_func_slow.lib
+   read_verilog top.v
+   link_design top
+   read_sdc top.sdc
+   set_timing_derate -cell_delay -early 0.95 -late 1.05 [get_lib_cells bwm_func_slow/bwm]
+
+In OpenROAD, read the kit's technology LEF and then ``bwm.lef``, which
+defines ``bwm`` as a ``CLASS BLOCK`` macro of the die's size. To time the
+block flat instead, read ``build/views/<layout>/bwm.v`` with the top's
+netlist and ``bwm.spef`` for the instance. Note that the router, read with
+``read_spef -path``, left out the resistance of the block's port nets
+(STA-3192), which put clock-to-output up to 6.9 ps early and the
+``clk_axi_i`` insertion 6.5 ps short. The project's own flat runs read a
+copy of the SPEF renamed into the shell's names (``handoff/shell_spef.py``)
+instead.
+
+Each input was characterised at the transition that ``BUFx4_ASAP7_75t_L``
+gives at that port, the driving cell that the constraints state. The
+transition is a limit for the top level: drive every input with a
+transition no slower than the one in ``input_transitions.csv`` and in the
+model's header. At the slow corner the clock ports are characterised at
+the following transitions, and every other input at 11.6 ps or more, up to
+the largest figure in the table's last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Layout (slow corner)
+     - ``clk_core_i``
+     - ``clk_axi_i``
+     - ``clk_sys_i``
+     - slowest other input
+   * - ``bwm-base-eco``
+     - 17.2 ps
+     - 46.0 ps
+     - 22.5 ps
+     - 31.1 ps (``scan_en_i``)
+   * - ``bwm-narrow-eco``
+     - 16.1 ps
+     - 44.0 ps
+     - 19.9 ps
+     - 35.5 ps (``scan_en_i``)
+   * - ``bwm-fast-lowpower``
+     - 16.5 ps
+     - 47.1 ps
+     - 41.9 ps
+     - 51.3 ps (``reset_axi_n_i``)
+   * - ``bwm-fast-narrow-lowpower``
+     - 24.1 ps
+     - 49.7 ps
+     - 43.6 ps
+     - 28.4 ps (``scan_en_i``)
+
+The outputs were characterised into the constraints' 4 fF, and their tables
+reach 92 fF. With 46 fF on every output at the slow corner, clock-to-output
+grew by 85 to 116 ps on average, and the model stayed within 0.4 ps of the
+flat block.
+
+What the models carry
+~~~~~~~~~~~~~~~~~~~~~
+
+The models hold setup and hold arcs of every timed input against its clock,
+clock-to-output arcs of every output, the minimum and maximum clock tree
+path of each clock port (the insertion), the clocks' pulse width and period
+arcs, and each input's capacitance, which equals the flat port net's. The
+setup and hold arcs contain the block's derates, the 10 % on the memories
+included. The clock-to-output and clock tree arcs contain none.
+
+The models leave out:
+
+- clock uncertainty;
+- the block's exceptions with ``-through`` or ``-to`` (the one-period bound
+  from ``clk_sys`` into the timestamp synchronizer and the bounds from the
+  lockup latches into their scan inputs), which are inside the block;
+- the raw resets' one-period ``set_max_delay -ignore_clock_latency`` bound,
+  which the model turns into a setup arc against the synchronizer's clock,
+  122 to 238 ps more optimistic than the bound;
+- the unread inputs (``tap_addr_i`` bits 11..0 of each tap and
+  ``s_axi_awaddr_i``, ``s_axi_araddr_i`` bits 1..0), which have no arc, and
+  the response bits ``s_axi_bresp_o[0]`` and ``s_axi_rresp_o[0]``, which are
+  tied low.
+
+Apply exactly this to each model, and nothing more:
+
+- ``set_timing_derate -cell_delay -early 0.95 -late 1.05`` on the model cell,
+  without ``-cell_check``. With no derate, the outputs were up to 21.0 ps
+  optimistic on setup and 20.3 ps on hold.
+- The block's clock uncertainty on the clocks at its pins: 28 ps for setup,
+  8 ps for hold, and 20 ps more between ``clk_core`` and ``clk_axi``. Without
+  it, setup was 26 to 31 ps and hold 6 to 11 ps optimistic.
+
+The insertion in the models carries no derate, so add the 5 % early and late
+yourself when you budget clock skew at the top level. Against the derated
+flat tree it is 5 to 13 ps late on the minimum and 6 to 14.5 ps early on the
+maximum, and without derates it agrees within 2.6 ps.
+
+Port budgets at the block's pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model has no register inside to count a budget from, so the budgets are
+given against the clock at the block's pin, with the reference arrival of
+``reference_arrivals.csv`` added:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Constraint
+     - Delay against the clock at the pin
+   * - input, ``-max``
+     - budget + late arrival
+   * - input, ``-min``
+     - 0 + early arrival
+   * - output, ``-max``
+     - budget - early arrival
+   * - output, ``-min``
+     - 0 - late arrival
+
+On the flat block these numeric budgets gave the same slack as the
+stand-alone constraints on every port within 0.01 ps, once the common-path
+credit that the router gives an output against its reference register was
+left out. That credit reaches 19.5 to 41.4 ps on the outputs, and neither the
+numeric budgets nor the model can carry it.
+
+The sign-off timer counts an output's capture from the reference
+register's late arrival for setup and from its early arrival for hold, so
+sign-off's output slack is higher again. The top level sees the model's
+figures. The worst over-limit outputs read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Layout
+     - setup, sign-off (slow)
+     - setup, model (slow)
+     - hold, sign-off (fast)
+     - hold, model (fast)
+   * - ``bwm-base-eco``
+     - +140.7 ps
+     - +94.6 ps
+     - +46.4 ps
+     - +23.6 ps
+   * - ``bwm-narrow-eco``
+     - +137.2 ps
+     - +95.6 ps
+     - +46.7 ps
+     - +24.7 ps
+   * - ``bwm-fast-lowpower``
+     - +103.1 ps
+     - +55.5 ps
+     - +41.6 ps
+     - +16.2 ps
+   * - ``bwm-fast-narrow-lowpower``
+     - +69.0 ps
+     - +18.5 ps
+     - +51.4 ps
+     - +26.1 ps
+
+The stand-alone constraints hold the reference registers that the budgets
+chose on the hand-off parasitics in the router. Sign-off's timer, on its own
+extraction, chose other registers, whose arrivals at the 2.4 layout's slow
+and fast corners lie within 1.4 ps of the shipped ones.
+
+Model against flat
+~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` times each model against the flat block that it
+stands for, in a generated shell with one instance, on identical numeric
+budgets, driving cells and loads at the shell's ports. The flat run reads
+the final netlist and its parasitics with the block's own derates. The model
+run applies exactly the rules of section What the models carry. For every
+port bit it compares the worst setup and hold slack, for each output the
+clock-to-output, for each clock port the insertion and for each input the
+pin capacitance. A port fails if the model is more than 5 ps optimistic,
+and also if it is more than 5 ps pessimistic, unless ``handoff/model_notes.csv``
+names the cause. Of the 762 ports, 656 are checked in each mode and corner,
+and 106 are counted as not checked with their reason: the 100 unread
+address bits, ``scan_en_i`` (held by case analysis), the two tied response
+bits and the three raw resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 33 33
+
+   * - Layout
+     - Mode
+     - Worst optimism of the model
+     - Worst pessimism of the model
+   * - ``bwm-base-eco``
+     - func
+     - 3.1 ps, ``s_axi_wdata_i[15]`` setup (slow)
+     - 2.4 ps, ``s_axi_rdata_o[20]`` setup (fast)
+   * - ``bwm-base-eco``
+     - shift
+     - 3.1 ps, ``s_axi_araddr_i[4]`` setup (slow)
+     - 2.4 ps, ``s_axi_rdata_o[20]`` setup (fast)
+   * - ``bwm-narrow-eco``
+     - func
+     - 2.6 ps, ``s_axi_awaddr_i[12]`` setup (slow)
+     - 2.2 ps, ``s_axi_rdata_o[12]`` clock-to-output (fast)
+   * - ``bwm-narrow-eco``
+     - shift
+     - 2.6 ps, ``s_axi_awaddr_i[12]`` setup (slow)
+     - 2.2 ps, ``s_axi_rdata_o[12]`` clock-to-output (fast)
+   * - ``bwm-fast-lowpower``
+     - func
+     - 3.2 ps, ``s_axi_wdata_i[19]`` setup (slow)
+     - 2.4 ps, ``s_axi_rdata_o[24]`` setup (fast)
+   * - ``bwm-fast-lowpower``
+     - shift
+     - 3.2 ps, ``s_axi_wdata_i[19]`` setup (slow)
+     - 2.4 ps, ``s_axi_rdata_o[24]`` clock-to-output (fast)
+   * - ``bwm-fast-narrow-lowpower``
+     - func
+     - 3.1 ps, ``s_axi_wdata_i[6]`` setup (slow)
+     - 2.2 ps, ``s_axi_bresp_o[1]`` clock-to-output (fast)
+   * - ``bwm-fast-narrow-lowpower``
+     - shift
+     - 3.1 ps, ``s_axi_wdata_i[6]`` setup (slow)
+     - 2.2 ps, ``s_axi_bresp_o[1]`` setup (fast)
+
+The pin capacitances agree to 0.001 fF. No port needed a note for
+pessimism. The same target times the flat block with each stand-alone SDC
+and with the constraints as sign-off reads them, and requires equal slack at
+every port (762 of 762 in each mode and corner), and it compares each
+abstract with its final DEF (7 of 7 rules on every layout). Each check is
+seen to fail on its bad inputs: a model arc moved 20 ps later or earlier, a
+stand-alone SDC without driving cells, a pin moved by one track and a gap in
+the M5 obstructions.
+
+What the top level checks itself
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models cannot show the following, so the top level must time them:
+
+- the arrival of the clock pins, with ``clk_core_i`` and ``clk_axi_i``
+  within 20 ps of each other at every corner (section Clock pin arrival);
+- the transition at every input, against the characterised one;
+- the one-period bound from each raw reset pin into its synchronizer,
+  as ``set_max_delay -ignore_clock_latency`` with no hold check.
 
 Clock pin arrival
 ~~~~~~~~~~~~~~~~~
@@ -225,7 +492,10 @@ place and layer, that each east pin moved with the edge by the difference of
 the die widths, that the east pins keep their order, and that the supply
 pins match. The narrow revision can therefore share the base's top-level
 wiring on three sides. ``make pin-compare-placed`` runs the same comparison
-on the placed layouts, as continuous integration does.
+on the placed layouts, as continuous integration does. ``make views`` runs it
+on each delivered pair, 1.1 base against 1.1 narrow and 2.4 against 2.3, and
+both layouts of a pair carry the result in ``pin_compare/``: 764 pins and 0
+of 5 rules broken for each pair.
 
 Release 1.1
 -----------

@@ -6,7 +6,32 @@ Every release of Loiblpass-BWM is one commit, signed off by a single
 thread counts that the Makefile pins. The sign-off figures of releases 1.0
 to 2.1, and of 2.2 and 2.3, are gathered in the last two sections. The
 README holds those of the requirements' clock (1.1) and of the current
-speed grade (2.4 base and 2.3 narrow).
+speed grade (2.4 base and 2.3 narrow), whose views release 2.5 re-issued.
+
+Release 2.5
+-----------
+
+Release 2.5 re-issues the hand-off views of the four layouts that a
+quadrant can take: 1.1 base (``bwm-base-eco``) and 1.1 narrow
+(``bwm-narrow-eco``) at 943.4 ps, 2.4 (``bwm-fast-lowpower``) and 2.3
+(``bwm-fast-narrow-lowpower``) at 833.3 ps. No RTL, netlist or layout
+changes, every final DEF is byte for byte as released, and ``BLOCK_ID`` is
+unchanged (doc/integration.rst, section Hand-off views).
+
+* Each layout's abstract, timing models of both modes at three corners,
+  stand-alone SDC for each mode and corner with the reference arrivals, the
+  input transitions and the pin comparison of its pair are committed in
+  ``views/``, with digests of the netlist, GDS and parasitics. Sign-off's
+  rebuilt check compares them with the views built from the layout.
+* The models were written with each input's transition from the stated
+  driving cell. Their setup and hold arcs carry the block's derates, and the
+  top level derates the cell by 5 % and applies the block's uncertainty.
+* ``make handoff-check`` times every model against the flat block (worst
+  3.2 ps optimistic and 2.4 ps pessimistic over the four layouts) and
+  compares every abstract with its layout (7 of 7 rules on each).
+* The GDS is written without time stamps.
+* The top level sees 22 to 51 ps less over-limit margin than sign-off
+  reports (review row AB6).
 
 Release 2.4
 -----------

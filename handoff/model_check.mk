@@ -50,7 +50,7 @@ $(call model_check_session,model,$(3),$(MODEL_CHECK_OUT)/$(1)_$(2)_model.csv,CHE
     CHECK_DERATES= CHECK_SHELL=$(MODEL_CHECK_OUT)/shell.v CHECK_MODEL=$(4))
 endef
 
-# The block alone, with sign-off's read of its constraints and with the stand-alone SDC
+# The block alone, with its constraints read as sign-off reads them and with the stand-alone SDC
 define model_check_signoff
 $(call model_check_session,signoff,$(2),$(MODEL_CHECK_OUT)/$(1)_$(2)_signoff.csv,CHECK_SDC=$(MODEL_CHECK_SIGNOFF)/bwm_$(1).sdc \
     CHECK_DERATES= CHECK_NETLIST=$(MODEL_CHECK_VIEWS)/bwm.v CHECK_SPEF=$(MODEL_CHECK_SPEF))

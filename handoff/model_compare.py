@@ -287,7 +287,7 @@ def verdict(label, counts):
 
 def main():
     parser = argparse.ArgumentParser(description="Compare the model's port timing with the flat block's, and "
-                                     "the stand-alone constraints with sign-off's read, for one layout.")
+                                     "the stand-alone constraints with the constraints as read, for one layout.")
     parser.add_argument("--dir", type=pathlib.Path, required=True, help="folder of the runs' values")
     parser.add_argument("--design", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
@@ -354,13 +354,13 @@ def main():
                     f"{apart[1] - apart[0]:+.1f} ps apart ({apart[2]})")
             if arguments.no_standalone or context != corner:
                 continue
-            # The stand-alone constraints against sign-off's read, and the numeric constraints against them
+            # The stand-alone constraints against the constraints as read, and the numeric constraints against them
             signoff = read_values(arguments.dir / f"{mode}_{corner}_signoff.csv")
             standalone = read_values(arguments.dir / f"{mode}_{corner}_standalone.csv")
             rows, counts = same(ports, signoff, standalone, lambda port: [("setup", "setup"), ("hold", "hold")],
                                 f"{label} stand-alone SDC", ("signoff", "standalone"))
             write_table(arguments.dir / f"standalone_{mode}_{corner}.csv", rows)
-            line, good = verdict(f"{label} stand-alone SDC against sign-off's read", counts)
+            line, good = verdict(f"{label} stand-alone SDC against the constraints as read", counts)
             say(line, good, counts)
             for row in rows:
                 if row["status"] == "FAIL":
