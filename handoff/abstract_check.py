@@ -1007,13 +1007,20 @@ def compare_read_report(path, macro):
     return findings
 
 
-def check_outline(report, views, arguments):
+def lef_and_def(report, views, rule, arguments):
+    """The macro and the layout that a rule compares, or None once the rule is reported as not run."""
     missing = views.missing("lef", "def")
     if missing:
-        report.rule("outline", [f"not run, {' and '.join(missing)} unreadable"], "not run")
+        report.rule(rule, [f"not run, {' and '.join(missing)} unreadable"], "not run")
+        return None
+    return views.values["lef"]["macros"][arguments.macro], views.values["def"]
+
+
+def check_outline(report, views, arguments):
+    compared = lef_and_def(report, views, "outline", arguments)
+    if compared is None:
         return
-    macro = views.values["lef"]["macros"][arguments.macro]
-    layout = views.values["def"]
+    macro, layout = compared
     units = layout["units"]
     die = layout["die"]
     findings, information = [], [f"CLASS {macro['class']}"]
@@ -1036,12 +1043,10 @@ def check_outline(report, views, arguments):
 
 
 def check_pins(report, views, arguments):
-    missing = views.missing("lef", "def")
-    if missing:
-        report.rule("pins", [f"not run, {' and '.join(missing)} unreadable"], "not run")
+    compared = lef_and_def(report, views, "pins", arguments)
+    if compared is None:
         return
-    macro = views.values["lef"]["macros"][arguments.macro]
-    layout = views.values["def"]
+    macro, layout = compared
     units = layout["units"]
     findings = [f"LEF pin {name} is given more than once" for name in macro["duplicates"]]
     clocks = set(arguments.clock)
@@ -1090,12 +1095,10 @@ def check_pins(report, views, arguments):
 
 
 def check_supply(report, views, arguments):
-    missing = views.missing("lef", "def")
-    if missing:
-        report.rule("supply", [f"not run, {' and '.join(missing)} unreadable"], "not run")
+    compared = lef_and_def(report, views, "supply", arguments)
+    if compared is None:
         return
-    macro = views.values["lef"]["macros"][arguments.macro]
-    layout = views.values["def"]
+    macro, layout = compared
     units = layout["units"]
     findings = []
     supplies = {name: pin for name, pin in layout["pins"].items() if pin["use"] in SUPPLY_USES or pin["special"]}
@@ -1140,12 +1143,10 @@ def check_supply(report, views, arguments):
 
 
 def check_obstructions(report, views, arguments):
-    missing = views.missing("lef", "def")
-    if missing:
-        report.rule("obstructions", [f"not run, {' and '.join(missing)} unreadable"], "not run")
+    compared = lef_and_def(report, views, "obstructions", arguments)
+    if compared is None:
         return
-    macro = views.values["lef"]["macros"][arguments.macro]
-    layout = views.values["def"]
+    macro, layout = compared
     units = layout["units"]
     die = layout["die"]
     findings, information = [], []
