@@ -205,8 +205,10 @@ time stamps, so a rebuilt GDS is byte for byte the same.
      - Pin comparison of the pair that shares a wiring, 1.1 base with 1.1
        narrow and 2.4 with 2.3 (section Pin comparison)
 
-Every view names its layout, release and the SHA-256 of its final DEF from
-``runs/release_layouts.sha256`` in its header. Each model and each
+Every model, stand-alone SDC, abstract and netlist names its layout,
+release and the SHA-256 of its final DEF from
+``runs/release_layouts.sha256`` in its header. The tables and the pin
+comparison carry no header of their own, and their folder names the layout. Each model and each
 stand-alone SDC was written in a router session with its corner alone,
 because a session with several corners writes the slow clock-to-output
 into the fast model. The ``handoff/`` folder in each layout's build holds

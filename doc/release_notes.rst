@@ -33,6 +33,18 @@ unchanged (doc/integration.rst, section Hand-off views).
 * The top level sees 22 to 51 ps less over-limit margin than sign-off
   reports (review row AB6).
 
+Release 2.5 is commit f064e9d (tag v2.5). ``make signoff`` at f064e9d ran
+3 hours 55 minutes from a clean checkout and gave, with the release bars
+and the rebuilt and record checks (runs/25_release_2_5.rst)::
+
+   SIGNOFF PASS bwm-base-eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS bwm-fast-lowpower: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS bwm-narrow-eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS bwm-fast-narrow-lowpower: 30 passed; not applicable: frozen, antenna, levels, faults
+
+All ten earlier layouts came out byte for byte as released, and all 80
+committed view files as committed.
+
 Release 2.4
 -----------
 

@@ -51,3 +51,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 22_record,eaf42ca,sign-off,24.5,0.0,1.5,0,0,10778.4,"base revision, record run: SIGNOFF PASS, 28 checks; 56.6 mW on the workload run; memory clock shares equal the model's count on all 18 pins; memory clocks -117 to -33 ps, bank loop +66.6 ps, 5 hold buffers on memory chains; IR 0.37 %, 0.45 %; tap +24.5, over-limit +103.1 ps, port skew 15.5 ps; 1,220 spares (1.74 %)"
 23_release_2_4,49c86d3,sign-off,24.5,0.0,1.5,0,0,10778.4,"release 2.4: make signoff from a clean checkout in 1 h 33 min; nine earlier layouts byte-identical to their releases; SIGNOFF PASS with the release bars, the five gating faults caught and the record check (30 checks), final DEF identical to the record run; digest, equivalence, own checks, floorplan and spare checks, memory timing, benches with their bad inputs, both pin comparisons, clock shares, window power 63.3 mW, DRC stand-in pass on 147 windows; CI 61 min"
 24_views,504cc66,views,,,,,,,"hand-off views of 1.1 base and narrow, 2.4 and 2.3: two builds of the 2.4 views byte for byte equal; 55.7 MB committed; sign-off rebuilt 20 of 20 on each layout; model against flat within 3.2 ps optimistic and 2.4 ps pessimistic on every checked port of the four layouts in both modes at three corners, 106 ports a mode and corner not checked with their reason; abstracts 7 of 7 rules; all bad inputs fail; over-limit margin in the model 22 to 51 ps below sign-off's"
+25_release_2_5,f064e9d,sign-off,,,,,,,"release 2.5: make signoff from a clean checkout in 3 h 55 min; ten earlier layouts byte-identical to their releases, the 80 committed view files rebuilt equal; SIGNOFF PASS with the release bars for 1.1 base and narrow, 2.4 and 2.3, each with rebuilt 20 of 20 and record 17 of 17, the 2.4 gating faults 5 of 5; model against flat within 3.2 ps on every checked port, abstracts 7 of 7 rules, all bad inputs fail; DRC stand-ins pass on all four; CI 85 min"
