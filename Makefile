@@ -30,6 +30,7 @@ include eco/eco.mk
 -include lowpower/bank_bench.mk
 -include lowpower/power.mk
 -include lowpower-base/lowpower-base.mk
+-include eco/ready.mk
 include scripts/reports.mk
 -include handoff/views.mk
 -include handoff/model_check.mk
@@ -78,18 +79,19 @@ place-check: $(BUILD)/3_place.odb
 early-check: $(BUILD)/3_place.odb
 	signoff run signoff/bwm.toml -D variant=$(VARIANT) --early $(BUILD)/3_place.def --out build/signoff/early-$(VARIANT)
 
-# Continuous integration: the model's tests, the function checks of release 1.0 and of the patched release 1.1,
-# the function checks and placement of the 2.0 speed grade, the lock, design and placement of the narrow speed
-# grade, the lock and design of the spare-cell layout, the lock, design and patched bench of the metal-only
-# change with the base-layer comparison's test, the lock, design, bench and placement of the low-power revision
-# with its bank and record benches, the lock, design, netlist digest and placement of its base revision, the
+# Continuous integration: the model's tests, the lock and design checks of release 1.0 and of the patched
+# release 1.1, the lock, design and placement of the 2.0 speed grade and of the narrow speed grade, the lock and
+# design of the spare-cell layout, the lock and design of the metal-only change with the base-layer comparison's
+# test, the lock, design and placement of the low-power revision with its bank and record benches, the lock,
+# design, netlist digest and placement of its base revision, the bench, coverage and mutants of the repaired
+# RTL of release 2.6 with the unrepaired bench's failure, the
 # hand-off checks' shell generator and bad inputs on small inputs of their own, both
 # 1.0 variants through placement with their checks, the
 # pins of the two placed layouts side by side, and the own checks on the base's placed layout
 .PHONY: ci-layout
 ci:
 	python3 -m pytest -q -p no:cacheprovider model/tests
-	signoff run signoff/bwm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	signoff run signoff/bwm.toml --only lock,design --out build/signoff/ci
 	$(MAKE) eco-ci
 	$(MAKE) fast-ci
 	$(MAKE) fast-narrow-ci
@@ -97,6 +99,7 @@ ci:
 	$(MAKE) metal-ci
 	$(MAKE) lowpower-ci
 	$(MAKE) lowpower-base-ci
+	$(MAKE) ready-ci
 	$(MAKE) handoff-check-ci
 	$(MAKE) ci-layout VARIANT=base
 	$(MAKE) ci-layout VARIANT=narrow

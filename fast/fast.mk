@@ -77,10 +77,10 @@ fast-signoff: fast-source
 	$(MAKE) fast-pin-compare || status=1; \
 	exit $$status
 
-# Continuous integration of the speed grade: lock, design, bench, coverage and mutants of its RTL, then its
+# Continuous integration of the speed grade: lock and design of its RTL, then its
 # flow through placement with the placement checks
 fast-ci: fast-source
-	signoff run signoff/bwm-fast.toml -D variant=fast --only lock,design,bench,coverage,mutants --out build/signoff/ci-fast
+	signoff run signoff/bwm-fast.toml -D variant=fast --only lock,design --out build/signoff/ci-fast
 	$(FAST_MAKE) place
 	$(FAST_MAKE) place-check
 	$(FAST_MAKE) equivalence-place

@@ -1,6 +1,8 @@
-# Hand-off views of the delivered layouts
+# Hand-off views of the delivered layouts, and of the layouts that they replace
 
-VIEWS_DESIGNS := bwm-base-eco bwm-narrow-eco bwm-fast-lowpower bwm-fast-narrow-lowpower
+VIEWS_DELIVERED := bwm-base-ready bwm-narrow-ready bwm-fast-lowpower-ready bwm-fast-narrow-lowpower-ready
+VIEWS_EARLIER := bwm-base-eco bwm-narrow-eco bwm-fast-lowpower bwm-fast-narrow-lowpower
+VIEWS_DESIGNS := $(VIEWS_DELIVERED) $(VIEWS_EARLIER)
 VIEWS_MODES := func shift
 VIEWS_CORNERS := slow typical fast
 VIEWS_THREADS ?= 2
@@ -8,14 +10,26 @@ VIEWS_SCRIPTS := handoff/views.tcl handoff/finish_views.py flow/libraries.tcl ha
 VIEWS_DIGESTS := runs/release_layouts.sha256
 
 # Release, constraints and pin-comparison partner of each layout
+VIEWS_RELEASE_bwm-base-ready := 2.6-1.1-base
+VIEWS_RELEASE_bwm-narrow-ready := 2.6-1.1-narrow
+VIEWS_RELEASE_bwm-fast-lowpower-ready := 2.6-2.4
+VIEWS_RELEASE_bwm-fast-narrow-lowpower-ready := 2.6-2.3
 VIEWS_RELEASE_bwm-base-eco := 1.1-base
 VIEWS_RELEASE_bwm-narrow-eco := 1.1-narrow
 VIEWS_RELEASE_bwm-fast-lowpower := 2.4
 VIEWS_RELEASE_bwm-fast-narrow-lowpower := 2.3
+VIEWS_SDC_bwm-base-ready := constraints
+VIEWS_SDC_bwm-narrow-ready := constraints
+VIEWS_SDC_bwm-fast-lowpower-ready := build/ready-lowpower/src/constraints
+VIEWS_SDC_bwm-fast-narrow-lowpower-ready := build/ready-lowpower/src/constraints
 VIEWS_SDC_bwm-base-eco := constraints
 VIEWS_SDC_bwm-narrow-eco := constraints
 VIEWS_SDC_bwm-fast-lowpower := build/lowpower/src/constraints
 VIEWS_SDC_bwm-fast-narrow-lowpower := build/lowpower/src/constraints
+VIEWS_PAIR_bwm-base-ready := bwm-base-ready bwm-narrow-ready
+VIEWS_PAIR_bwm-narrow-ready := bwm-base-ready bwm-narrow-ready
+VIEWS_PAIR_bwm-fast-lowpower-ready := bwm-fast-lowpower-ready bwm-fast-narrow-lowpower-ready
+VIEWS_PAIR_bwm-fast-narrow-lowpower-ready := bwm-fast-lowpower-ready bwm-fast-narrow-lowpower-ready
 VIEWS_PAIR_bwm-base-eco := bwm-base-eco bwm-narrow-eco
 VIEWS_PAIR_bwm-narrow-eco := bwm-base-eco bwm-narrow-eco
 VIEWS_PAIR_bwm-fast-lowpower := bwm-fast-lowpower bwm-fast-narrow-lowpower
@@ -26,12 +40,13 @@ VIEWS_COMMITTED := bwm.lef $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEW
     bwm_$(mode)_$(corner).sdc)) reference_arrivals.csv input_transitions.csv bwm.gds.sha256 bwm.v.sha256 \
     bwm.spef.sha256 pin_compare/pins.csv pin_compare/summary.txt
 
-.PHONY: views views-commit $(addprefix views-,$(VIEWS_DESIGNS))
-views: $(addprefix views-,$(VIEWS_DESIGNS))
+.PHONY: views views-earlier views-commit $(addprefix views-,$(VIEWS_DESIGNS))
+views: $(addprefix views-,$(VIEWS_DELIVERED))
+views-earlier: $(addprefix views-,$(VIEWS_EARLIER))
 
 # Copy the built views over the committed ones, after a change that is meant to move them
 views-commit: views
-	for design in $(VIEWS_DESIGNS); do \
+	for design in $(VIEWS_DELIVERED); do \
 	    mkdir -p views/$$design/pin_compare; \
 	    for name in $(VIEWS_COMMITTED); do cp build/views/$$design/$$name views/$$design/$$name; done; \
 	done
@@ -78,7 +93,7 @@ $(foreach design,$(VIEWS_DESIGNS),$(eval $(call views_rules,$(design))))
 .PHONY: handoff-check handoff-check-bad handoff-check-ci
 handoff-check:
 	status=0; \
-	for design in $(VIEWS_DESIGNS); do \
+	for design in $(VIEWS_DELIVERED); do \
 	    $(MAKE) handoff-model-check D=$$design || status=1; \
 	    $(MAKE) handoff-abstract-check D=$$design || status=1; \
 	done; \
@@ -86,7 +101,7 @@ handoff-check:
 
 handoff-check-bad:
 	status=0; \
-	for design in $(VIEWS_DESIGNS); do \
+	for design in $(VIEWS_DELIVERED); do \
 	    $(MAKE) handoff-model-check-bad D=$$design || status=1; \
 	    $(MAKE) handoff-abstract-check-bad D=$$design || status=1; \
 	done; \

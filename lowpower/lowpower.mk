@@ -146,12 +146,11 @@ lowpower-signoff: lowpower-source lowpower-synth
 	$(MAKE) -k lowpower-pin-compare lowpower-memory-use lowpower-clock-share lowpower-power-window || status=1; \
 	exit $$status
 
-# Continuous integration: lock, design and bench of the revision's RTL with the 2.2 bench and the revision's
-# own benches, then its flow through placement with the placement checks, equivalence of the placed netlist,
+# Continuous integration: lock and design of the revision's RTL and the revision's own benches, then its flow through placement with the placement checks, equivalence of the placed netlist,
 # and the sign-off command's early check
 lowpower-ci: lowpower-source
 	$(MAKE) lowpower-bank-bench-source
-	signoff run signoff/bwm-fast-narrow-lowpower.toml --only lock,design,bench --out build/signoff/ci-lowpower
+	signoff run signoff/bwm-fast-narrow-lowpower.toml --only lock,design --out build/signoff/ci-lowpower
 	$(MAKE) lowpower-bank-bench lowpower-bank-bench-bad lowpower-bank-bench-enable lowpower-bank-bench-valid \
 	    lowpower-bank-bench-merge lowpower-bank-bench-first lowpower-bank-bench-reset lowpower-records-bench lowpower-records-bench-enable
 	$(MAKE) lowpower-synth

@@ -141,10 +141,10 @@ metal-regs-bench-bad: metal-source
 	grep -m 3 "ERROR\|BENCH FAIL" $(METAL_BAD_DIR)/run.log
 	@echo "metal: the register bench failed on a clear that wins, as it should"
 
-# Continuous integration: lock, design and bench of the changed RTL with its patched bench, the status
+# Continuous integration: lock and design of the changed RTL with its patched bench, the status
 # register's own bench, and the base-layer comparison's own test
 metal-ci: metal-source
-	signoff run signoff/bwm-fast-narrow-metal.toml --only lock,design,bench --out build/signoff/ci-metal
+	signoff run signoff/bwm-fast-narrow-metal.toml --only lock,design --out build/signoff/ci-metal
 	$(MAKE) metal-regs-bench metal-regs-bench-bad
 	$(MAKE) base-layers-test
 

@@ -1,0 +1,127 @@
+include = ["signoff/bwm-fast-narrow-lowpower.limits.toml", "signoff/bwm-narrow.outline.toml", "signoff/bwm-common.toml"]
+name = "bwm-fast-narrow-lowpower-ready"
+design = "build/ready-lowpower/design.json"
+
+# The build names the low-power revision as a variant of its own
+[vars]
+variant = "fast-narrow-lowpower-ready"
+
+# Release 2.6 in the 2.3 layout: the 2.3 function with the AXI ready repair, as an ECO on the routed 2.3
+# layout; the repaired 2.3 netlist is the reference of both
+[files]
+synth = "build/bwm-fast-narrow-lowpower-ready/synth.v"
+def = "build/bwm-fast-narrow-lowpower-ready/final.def"
+gds = "build/bwm-fast-narrow-lowpower-ready/final.gds"
+
+# Modes, with the copy's constraints at 833.3 ps
+[[mode]]
+name = "func"
+sdc = ["build/ready-lowpower/src/constraints/bwm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/ready-lowpower/src/constraints/bwm_shift.sdc"]
+
+# Functional ports keep their budgets in shift, 65% of the 833.3 ps core period
+[[timing.port]]
+name = "tap_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5416]
+
+[[timing.port]]
+name = "over_limit_o*"
+modes = ["shift"]
+output_ns = [0.0, 0.5416]
+
+# The status register's own bench, where a set and a clear meet at an exact edge
+[[extra_bench]]
+top = "bwm_regs_tb"
+files = ["build/ready-lowpower/src/tb/bwm_regs_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
+# Empty drains between loaded ones through a wrap, as an extra run of the locked bench
+[[extra_bench]]
+top = "bwm_tb"
+files = ["build/ready-lowpower/src/tb/bwm_tb.sv"]
+inc = ["build/ready-lowpower/src/tb"]
+plusargs = ["+test=bank_gaps +cases=build/ready-lowpower/src/tests/cases/"]
+
+# The accumulator bank's own bench, the 2.3 bank beside the 2.2 bank, from renamed copies that
+# make lowpower-bank-bench-source writes
+[[extra_bench]]
+top = "bwm_bank_tb"
+files = ["build/lowpower/bank_bench/bwm_bank_ref.sv", "build/lowpower/bank_bench/bwm_ram_2p_ref.sv", "lowpower/bwm_bank_tb.sv"]
+plusargs = ["+seed=1 +memory=same", "+seed=2 +buckets=short", "+seed=3 +counts=arbitrary", "+seed=4 +buckets=short +counts=arbitrary"]
+
+# The record memories' clocks against their enables, with the record writer alone
+[[extra_bench]]
+top = "bwm_records_tb"
+files = ["lowpower/bwm_records_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
+# The ECO starts from the routed 2.3 layout. The netlist changes with the function, so only the ports, pins,
+# outline, the placement of every start cell and the clock tree are kept.
+[frozen]
+start = "build/bwm-fast-narrow-lowpower/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_axi.core_reset_seen_q*"]
+reason = "the new register joins the clock tree as a new sink"
+
+# One register and eleven gates with their repair, no start cell moved, removed or resized
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100
+
+# The slave samples the raw core reset once more, at each clk_axi edge, to withdraw a ready at the edge where
+# the reset arrives. That register feeds the ready gates directly: a second stage would be one clk_axi cycle
+# late, and the sample has the rest of the clk_axi cycle to settle.
+[[crossing]]
+scheme = "other"
+from = ["reset_core_n_i"]
+to = ["u_axi.core_reset_seen_q"]
+reason = "raw core reset into the AXI slave's ready gates, one clk_axi stage settling for a clk_axi cycle"
+
+# Hand-off views, committed beside the layout that they model; the netlist, GDS and parasitics by their digests
+[[rebuilt]]
+committed = "views/bwm-fast-narrow-lowpower-ready/*.lef"
+built = "build/views/bwm-fast-narrow-lowpower-ready/*.lef"
+
+[[rebuilt]]
+committed = "views/bwm-fast-narrow-lowpower-ready/*.lib"
+built = "build/views/bwm-fast-narrow-lowpower-ready/*.lib"
+
+[[rebuilt]]
+committed = "views/bwm-fast-narrow-lowpower-ready/*.sdc"
+built = "build/views/bwm-fast-narrow-lowpower-ready/*.sdc"
+
+[[rebuilt]]
+committed = "views/bwm-fast-narrow-lowpower-ready/*.csv"
+built = "build/views/bwm-fast-narrow-lowpower-ready/*.csv"
+
+[[rebuilt]]
+committed = "views/bwm-fast-narrow-lowpower-ready/*.sha256"
+built = "build/views/bwm-fast-narrow-lowpower-ready/*.sha256"
+
+[[rebuilt]]
+committed = "views/bwm-fast-narrow-lowpower-ready/pin_compare/*.csv"
+built = "build/views/bwm-fast-narrow-lowpower-ready/pin_compare/*.csv"
+
+[[rebuilt]]
+committed = "views/bwm-fast-narrow-lowpower-ready/pin_compare/*.txt"
+built = "build/views/bwm-fast-narrow-lowpower-ready/pin_compare/*.txt"

@@ -1,0 +1,79 @@
+include = ["signoff/bwm.limits.toml", "signoff/bwm-$variant.outline.toml", "signoff/bwm-common.toml", "signoff/bwm-modes.toml"]
+name = "bwm-$variant-ready"
+design = "build/ready-eco/design.json"
+
+[vars]
+variant = "base"
+
+# Release 2.6 in the 1.1 function: the repaired RTL, its synthesis for the equivalence check, and the ECO's layout
+[files]
+synth = "build/bwm-ready-eco/synth.v"
+def = "build/bwm-$variant-ready/final.def"
+gds = "build/bwm-$variant-ready/final.gds"
+
+# The ECO starts from the routed 1.1 layout. The netlist changes with the function, so only the ports, pins,
+# outline, the placement of every start cell and the clock tree are kept.
+[frozen]
+start = "build/bwm-$variant-eco/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_axi.core_reset_seen_q*"]
+reason = "the new register joins the clock tree as a new sink"
+
+# One register and eleven gates with their repair, no start cell moved, removed or resized
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100
+
+# The slave samples the raw core reset once more, at each clk_axi edge, to withdraw a ready at the edge where
+# the reset arrives. That register feeds the ready gates directly: a second stage would be one clk_axi cycle
+# late, and the sample has the rest of the clk_axi cycle to settle.
+[[crossing]]
+scheme = "other"
+from = ["reset_core_n_i"]
+to = ["u_axi.core_reset_seen_q"]
+reason = "raw core reset into the AXI slave's ready gates, one clk_axi stage settling for a clk_axi cycle"
+
+# Hand-off views, committed beside the layout that they model; the netlist, GDS and parasitics by their digests
+[[rebuilt]]
+committed = "views/bwm-$variant-ready/*.lef"
+built = "build/views/bwm-$variant-ready/*.lef"
+
+[[rebuilt]]
+committed = "views/bwm-$variant-ready/*.lib"
+built = "build/views/bwm-$variant-ready/*.lib"
+
+[[rebuilt]]
+committed = "views/bwm-$variant-ready/*.sdc"
+built = "build/views/bwm-$variant-ready/*.sdc"
+
+[[rebuilt]]
+committed = "views/bwm-$variant-ready/*.csv"
+built = "build/views/bwm-$variant-ready/*.csv"
+
+[[rebuilt]]
+committed = "views/bwm-$variant-ready/*.sha256"
+built = "build/views/bwm-$variant-ready/*.sha256"
+
+[[rebuilt]]
+committed = "views/bwm-$variant-ready/pin_compare/*.csv"
+built = "build/views/bwm-$variant-ready/pin_compare/*.csv"
+
+[[rebuilt]]
+committed = "views/bwm-$variant-ready/pin_compare/*.txt"
+built = "build/views/bwm-$variant-ready/pin_compare/*.txt"
