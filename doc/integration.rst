@@ -48,8 +48,8 @@ reset low for at least its minimum length.
    * - ``reset_core_n_i``
      - 16 ``clk_core`` cycles
      - clears configuration, counts, record pointers and interrupt status.
-       The AXI slave accepts no transfer until the core leaves reset, and an
-       accepted transfer ends with SLVERR.
+       While the core is in reset the AXI slave raises no ready and no OKAY
+       response, and a transfer that the reset interrupts ends with SLVERR.
    * - ``reset_axi_n_i``
      - 8 ``clk_axi`` cycles
      - clears the AXI4-Lite slave and ``irq_o``. Configuration and counts
@@ -463,8 +463,9 @@ The models cannot show the following, so the top level must time them:
 - the arrival of the clock pins, with ``clk_core_i`` and ``clk_axi_i``
   within 20 ps of each other at every corner (section Clock pin arrival);
 - the transition at every input, against the characterised one;
-- the one-period bound from each raw reset pin into its synchronizer,
-  as ``set_max_delay -ignore_clock_latency`` with no hold check.
+- the one-period bound from each raw reset pin into its synchronizer (and
+  from ``reset_core_n_i`` into the AXI slave's sample of it), as
+  ``set_max_delay -ignore_clock_latency`` with no hold check.
 
 Clock pin arrival
 ~~~~~~~~~~~~~~~~~

@@ -200,8 +200,8 @@ monitor's first drain after the tick, which is up to 16 cycles late.
 ``over_limit_o[m]`` is 1 while the sliding byte sum is greater than
 ``BYTE_LIMIT[m]`` or the sliding request sum is greater than
 ``REQUEST_LIMIT[m]``. A sum changed at update edge u is seen at the pin from
-edge u+2 on. The limits reset to all ones, so every bit is 0 after a core
-reset.
+edge u+2 on, and a limit changed at a write's core edge c from edge c+2 on.
+The limits reset to all ones, so every bit is 0 after a core reset.
 
 Over-limit interrupt
 --------------------
@@ -272,14 +272,15 @@ closed-window register at its first update after the wrap, and then restart
 from that update's increment. So every drain at or before edge w counts in
 the closed window, and every drain after it counts in the next.
 
-The record writer starts at edge w+24. It writes one record per cycle, in
-monitor order, for each monitor whose bit in ``RECORD_ENABLE`` was 1 at edge
-w. A record is 128 bits: the 64-bit binary timestamp in the first record
-memory and the two sums in the second, at address 16 x m + slot. Each
-monitor has a 4-bit slot pointer and a record count (0 to 16). A write goes
-to the slot that the pointer names, then the pointer advances by one modulo
-16 and the count grows by one up to 16. When the record is written, bit m of
-``IRQ_STATUS`` is set.
+The record writer writes the first record at edge w+27 and one record per
+cycle after it, in monitor order, for each monitor whose bit in
+``RECORD_ENABLE`` was 1 at edge w. A record is 128 bits: the 64-bit binary
+timestamp in the first record memory and the two sums in the second, at
+address 16 x m + slot. Each monitor has a 4-bit slot pointer and a record
+count (0 to 16). A record goes to the slot that the pointer names. At the
+edge at which a record is written, the monitor's slot pointer and count
+change and bit m of ``IRQ_STATUS`` is set. The pointer advances by one
+modulo 16 and the count grows by one up to 16.
 
 Registers
 ---------
@@ -288,10 +289,11 @@ All registers are 32 bits wide, at byte addresses on ``s_axi_awaddr_i`` and
 ``s_axi_araddr_i``. Bits 1..0 of an address are ignored. Writes honour
 ``s_axi_wstrb_i`` byte by byte. Fields not listed read as 0 and ignore
 writes. A read of an address that no register decodes returns 0 with OKAY,
-and a write there is ignored with OKAY. Every register below is cleared by a
+and a write there is ignored with OKAY. A write to a read-only register or
+to a record word is ignored with OKAY. Every register below is cleared by a
 core reset to its reset value. An AXI or system reset keeps every stored
-value; the timestamp registers follow the timestamp, which a system reset
-changes (see Timestamp).
+value. ``TIME_LOW`` follows the timestamp, which a system reset changes (see
+Timestamp).
 
 .. list-table:: Block registers
    :header-rows: 1
@@ -314,7 +316,8 @@ changes (see Timestamp).
      - ``BUCKET_LENGTH``
      - RW
      - 64
-     - 15..0 L; a written value below 64 is stored as 64
+     - 15..0 L; a value below 64, after the byte strobes are applied, is
+       stored as 64
    * - 0x0008
      - ``RECORD_ENABLE``
      - RW
@@ -345,7 +348,8 @@ changes (see Timestamp).
      - ``TIME_HIGH``
      - RO
      - 0
-     - timestamp bits 63..32 as copied by the last ``TIME_LOW`` read
+     - timestamp bits 63..32 as copied by the last ``TIME_LOW`` read, kept
+       through an AXI or system reset
    * - 0x0020
      - ``BUCKET_INDEX``
      - RO
@@ -503,8 +507,8 @@ Where requests meet
      - ``irq_o`` stays 1 while either enabled source holds a 1, with the lag
        of section Over-limit interrupt. Clearing one source leaves it 1
        until the other is cleared or disabled.
-   * - AXI reset while a write to ``OVER_LIMIT_STATUS`` or
-       ``OVER_LIMIT_IRQ_ENABLE`` is in flight
+   * - AXI reset while a write is in flight, from the edge that raises its
+       ready
      - The write either took effect at its core edge or is dropped, and you
        can't tell which from the ports. Read the register back after the
        reset.
@@ -518,11 +522,14 @@ AXI4-Lite transfers
 The slave accepts a write when both the address and the data channel are
 valid, and raises ``s_axi_awready_o`` and ``s_axi_wready_o`` together for one
 cycle. ``s_axi_arready_o`` is raised for one cycle when a read is accepted.
-Only one transfer is in progress at a time. A transfer crosses into the core
-domain, is carried out there, and its response returns to ``clk_axi``.
+An idle slave raises ready at the first ``clk_axi`` edge that samples the
+whole request. Only one transfer is in progress at a time. A transfer
+crosses into the core domain, is carried out there, and its response
+returns to ``clk_axi``.
 Responses are OKAY (0) or SLVERR (2). ``s_axi_bvalid_o`` and
 ``s_axi_rvalid_o`` stay high until their ready input is seen. A response
-takes at most 16 ``clk_axi`` cycles when the record memory is free.
+follows the handshake within 16 ``clk_axi`` cycles when the record memory
+is free.
 
 ``irq_o`` is registered in ``clk_axi``. It follows the OR of every bit of
 ``IRQ_STATUS`` AND ``IRQ_ENABLE`` and of ``OVER_LIMIT_STATUS`` AND
@@ -539,7 +546,9 @@ synchronized samples are equal. The accepted Gray value is converted to
 binary. It is the timestamp that ``TIME_LOW``, ``TIME_HIGH`` and the records
 show. Every timestamp is therefore a value that the capture register held
 for at least two core samples: never a mixture of an old and a new count.
-Between system resets it never decreases while the Gray input counts up.
+The timestamp follows the capture register within 5 core edges. A core reset
+clears the timestamp, which shows the count again by edge 5. Between resets
+it never decreases while the Gray input counts up.
 
 Resets
 ------
@@ -574,18 +583,33 @@ If ``reset_core_n_i`` rises before edge e, the core logic leaves reset at
 edge e+2, which is edge 0 of the cycle numbering. The bucket index,
 the slot rotation and the tick counter restart there.
 
-While the core logic is in reset the AXI slave completes no transfer with
-OKAY. Its ready outputs are registered, so a ready that rises at the same
-``clk_axi`` edge as the synchronized core reset stays high for that one
-cycle, and the transfer it accepts is answered with SLVERR. From the next
-``clk_axi`` edge on, the ready outputs stay low until the core logic leaves
-reset. A transfer that was accepted and that a core reset
-interrupts is answered with SLVERR (and RDATA 0), as soon as the AXI side
-sees the reset. While the AXI side is in reset, every AXI output is 0 and
-the core side drops any transfer in progress, so no data from a transfer
-made before an AXI reset is ever returned after it. The resets are
-independent: a system reset alone changes only the timestamp, and an AXI
-reset alone keeps every configuration and count.
+While the core logic is in reset the slave raises no OKAY response. A
+response that is already valid when the core reset arrives is held until
+the master takes it.
+
+The slave samples ``reset_core_n_i`` at every ``clk_axi`` edge and gates its
+ready outputs with that sample. A ready raised at the ``clk_axi`` edge that
+first samples ``reset_core_n_i`` low is therefore withdrawn at once, and the
+transfer that it offered is neither accepted nor answered. The master keeps
+that transfer valid, and the slave accepts it after the core logic leaves
+reset. While the synchronized core reset is asserted the slave raises no
+ready.
+
+If ``reset_core_n_i`` falls before core edge e, the synchronized core reset
+is asserted at edge e+1, and no address or write data handshake completes
+after that edge. When edge e+1 is a ``clk_axi`` edge, a ready raised at the
+``clk_axi`` edge before it can still complete its handshake at edge e+1,
+and the reset interrupts that transfer. A transfer that the reset
+interrupts is answered with SLVERR and RDATA 0 at the first ``clk_axi``
+edge that samples the synchronized core reset.
+
+An AXI reset takes the ready outputs low from the first ``clk_axi`` edge
+that samples ``reset_axi_n_i`` low, and every AXI output is 0 from the next
+``clk_axi`` edge on while the AXI side is in reset. The core side drops any
+transfer in progress, so no data from a transfer made before an AXI reset
+is ever returned after it. The resets are independent: a system reset alone
+changes only the timestamp, and an AXI reset alone keeps every
+configuration and count.
 
 Records that a tap offers while the core logic is in reset are dropped.
 The over-limit outputs are 0 from the first edge at which the synchronized

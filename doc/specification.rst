@@ -263,9 +263,10 @@ then copies the fixed-window sums into the monitor's closed-window register
 and restarts them with the update's increment. Updates still in the bank
 pipeline at the wrap tick therefore count in the closed window. A monitor's
 first drain after the wrap is at most 16 edges later and its update 2 edges
-after that, so all copies are complete by edge w+18. The record
-writer starts at edge w+24 and writes one record per cycle. The timestamp
-goes into the first record SRAM and the two sums into the second, at address
+after that, so all copies are complete by edge w+18. The record writer
+registers its first request at edge w+24 and writes the first record at
+edge w+27, then one record per cycle in monitor order. The timestamp goes
+into the first record SRAM and the two sums into the second, at address
 16 x m + slot.
 
 Memories
@@ -345,7 +346,7 @@ from the capture register to the first synchronizer stage is bounded to one
 core period. All bits of a change then arrive within one core sample, so
 two equal consecutive samples always hold a value that the register held.
 While the count runs, a value stays in the register for about ten core
-cycles, so the agreement delays the timestamp by a few core cycles only.
+cycles, and the timestamp follows the capture register within 5 core edges.
 
 Resets
 ------
@@ -371,8 +372,9 @@ no pipeline needs to be flushed.
    * - ``reset_core_n_i``
      - 16 ``clk_core`` cycles
      - Clears all core registers, the core side of the AXI crossing
-       included. The AXI slave accepts nothing, an accepted transfer ends
-       with SLVERR and the over-limit outputs are 0.
+       included. The AXI slave raises no ready and no OKAY response, and a
+       transfer that the reset interrupts ends with SLVERR. The over-limit
+       outputs are 0.
      - The synchronizer output follows the pin within 2 edges, and the
        registers clear at the next. The AXI side samples the synchronized
        reset at its next edge, at most 2 core edges later. That is 5 core
@@ -395,8 +397,11 @@ no pipeline needs to be flushed.
 
 Because the two clocks of the AXI crossing are synchronous, the crossing
 needs no synchronizer, and either domain's synchronized reset clears its
-request and return path. The interface page, section Resets, gives the
-outcome at the ports.
+request and return path. The AXI slave gates its registered ready outputs
+with a ``clk_axi`` register that samples ``reset_core_n_i`` at every edge,
+and with the synchronized AXI reset. A ready is therefore withdrawn at the
+first ``clk_axi`` edge that samples either reset pin low. The interface
+page, section Resets, gives the outcome at the ports.
 
 Constraints
 -----------
@@ -414,7 +419,8 @@ registers, with an ideal clock before the tree and a reference pin after it.
 The budgets themselves are in the table under Budgets.
 
 The crossings from ``clk_sys`` into ``clk_core`` and from the three raw
-reset pins into their synchronizers carry ``set_max_delay
+reset pins into their synchronizers (and from ``reset_core_n_i`` into the AXI
+slave's ``clk_axi`` sample of it) carry ``set_max_delay
 -ignore_clock_latency`` with ``set_false_path -hold``. No clock groups and
 no false path covering a whole clock are used, so each crossing keeps a
 bounded delay. ``scan_en_i`` is held at 0 by case analysis in the functional
