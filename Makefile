@@ -79,15 +79,13 @@ place-check: $(BUILD)/3_place.odb
 early-check: $(BUILD)/3_place.odb
 	signoff run signoff/bwm.toml -D variant=$(VARIANT) --early $(BUILD)/3_place.def --out build/signoff/early-$(VARIANT)
 
-# Continuous integration: the model's tests, the lock and design checks of release 1.0 and of the patched
-# release 1.1, the lock, design and placement of the 2.0 speed grade and of the narrow speed grade, the lock and
-# design of the spare-cell layout, the lock and design of the metal-only change with the base-layer comparison's
-# test, the lock, design and placement of the low-power revision with its bank and record benches, the lock,
-# design, netlist digest and placement of its base revision, the bench, coverage and mutants of the repaired
-# RTL of release 2.6 with the unrepaired bench's failure, the
-# hand-off checks' shell generator and bad inputs on small inputs of their own, both
-# 1.0 variants through placement with their checks, the
-# pins of the two placed layouts side by side, and the own checks on the base's placed layout
+# Continuous integration: the model's tests, the lock and design checks of releases 1.0 and 1.1, the lock,
+# design and placement of the 2.0 speed grade and of the narrow speed grade, the 2.2 status register's bench and
+# its bad input, the lock, design and placement of release 2.3 with its bank and record benches, the lock,
+# design, netlist digest and placement of release 2.4, the bench, coverage and mutants of the repaired RTL of
+# release 2.6 with the unrepaired bench's failure, the hand-off checks' shell generator and bad inputs on small
+# inputs of their own, both 1.0 variants through placement with their checks, the pins of the two placed
+# layouts side by side, and the own checks on the base's placed layout
 .PHONY: ci-layout
 ci:
 	python3 -m pytest -q -p no:cacheprovider model/tests
@@ -95,8 +93,7 @@ ci:
 	$(MAKE) eco-ci
 	$(MAKE) fast-ci
 	$(MAKE) fast-narrow-ci
-	$(MAKE) spares-ci
-	$(MAKE) metal-ci
+	$(MAKE) metal-regs-bench metal-regs-bench-bad
 	$(MAKE) lowpower-ci
 	$(MAKE) lowpower-base-ci
 	$(MAKE) ready-ci
@@ -113,12 +110,13 @@ ci-layout:
 	$(MAKE) early-check
 	$(MAKE) floorplan-check
 
-# Whole sign-off of release 2.5: every earlier layout rebuilt and each final DEF compared with the digest of
-# its release, then the hand-off views of the four delivered layouts. The four configurations are then signed
-# off two at a time, each with its own checks, the sign-off command, two further DRC draws and the DRC
-# stand-in, beside the views' model and abstract checks in the first pair and their bad inputs in the second.
-# The sign-off runs apply the release bars; SIGNOFF_FLAGS=--record writes the figures instead. make
-# signoff-earlier signs off the earlier releases in full, as their own make signoff did.
+# Whole sign-off of release 2.6: every earlier layout rebuilt, the four delivered layouts repaired by the ECO,
+# and each final DEF compared with the digest of its release, then the hand-off views of the repaired layouts.
+# The four configurations are then signed off two at a time, each with its own checks, the sign-off command and
+# two further DRC draws, beside the views' model and abstract checks in the first pair and their bad inputs in
+# the second. The DRC stand-ins of each pair run in the background beside the next step. The sign-off runs
+# apply the release bars; SIGNOFF_FLAGS=--record writes the figures instead. make signoff-earlier signs off the
+# earlier releases in full, as their own make signoff did.
 .PHONY: signoff signoff-earlier signoff-variant signoff-checks signoff-run release-layouts release-compare
 .PHONY: $(addprefix signoff-release-,1.1-base 1.1-narrow 2.4 2.3)
 SIGNOFF_JOBS ?= 7
@@ -127,46 +125,43 @@ SIGNOFF_CONFIG ?= signoff/bwm.toml
 SIGNOFF_VARIANT ?= $(VARIANT)
 DRC_SEEDS := 2 3
 DRC_JOBS ?= 3
-SIGNOFF_PAIR := SIGNOFF_JOBS=5 DRC_JOBS=2 DRC_STANDIN_JOBS=3
+SIGNOFF_PAIR := SIGNOFF_JOBS=5 DRC_JOBS=2
+READY_STANDINS := base-ready fast-lowpower-ready narrow-ready fast-narrow-lowpower-ready
+signoff: DRC_STANDIN_JOBS = 2
 signoff:
-	status=0; \
+	status=0; standins=""; \
 	$(MAKE) -k release-layouts || status=1; \
-	$(MAKE) -k eco-views VARIANT=base || status=1; \
-	$(MAKE) -k eco-views VARIANT=narrow || status=1; \
-	$(MAKE) -k lowpower-views || status=1; \
-	$(MAKE) -k lowpower-base-views || status=1; \
+	$(MAKE) -k lowpower-base-layout || status=1; \
+	$(MAKE) -k ready-source ready-synth ready-layouts || status=1; \
 	$(MAKE) release-compare || status=1; \
+	$(MAKE) -k ready-views || status=1; \
 	$(MAKE) -j 2 views || status=1; \
 	$(MAKE) -k -j 3 --output-sync=target signoff-release-1.1-base signoff-release-2.4 handoff-check \
 	    $(SIGNOFF_PAIR) || status=1; \
+	$(drc_standin_background) base-ready; \
+	$(drc_standin_background) fast-lowpower-ready; \
 	$(MAKE) -k -j 3 --output-sync=target signoff-release-1.1-narrow signoff-release-2.3 handoff-check-bad \
 	    $(SIGNOFF_PAIR) || status=1; \
-	$(MAKE) drc-standin-bad VARIANT=fast-lowpower || status=1; \
-	cat $(foreach variant,base-eco narrow-eco fast-lowpower fast-narrow-lowpower,build/signoff/drc-standin-$(variant).log); \
+	$(drc_standin_background) narrow-ready; \
+	$(drc_standin_background) fast-narrow-lowpower-ready; \
+	$(MAKE) drc-standin-bad VARIANT=fast-lowpower-ready DRC_STANDIN_JOBS=3 || status=1; \
+	for pid in $$standins; do wait $$pid || status=1; done; \
+	cat $(foreach variant,$(READY_STANDINS),build/signoff/drc-standin-$(variant).log); \
 	exit $$status
 
-# One delivered configuration signed off in full, then the DRC stand-in on the windows that its draws left
+# One delivered configuration signed off in full
 signoff-release-1.1-base signoff-release-1.1-narrow: signoff-release-1.1-%:
-	status=0; \
-	$(MAKE) -k eco-signoff-variant VARIANT=$* || status=1; \
-	$(MAKE) drc-standin VARIANT=$*-eco > build/signoff/drc-standin-$*-eco.log 2>&1 || status=1; \
-	exit $$status
+	$(MAKE) -k ready-signoff-variant VARIANT=$*
 
 signoff-release-2.4:
-	status=0; \
-	$(MAKE) -k lowpower-base-signoff || status=1; \
-	$(MAKE) drc-standin VARIANT=fast-lowpower > build/signoff/drc-standin-fast-lowpower.log 2>&1 || status=1; \
-	exit $$status
+	$(MAKE) -k ready-signoff-2.4
 
 signoff-release-2.3:
-	status=0; \
-	$(MAKE) -k lowpower-signoff || status=1; \
-	$(MAKE) drc-standin VARIANT=fast-narrow-lowpower > build/signoff/drc-standin-fast-narrow-lowpower.log 2>&1 \
-	    || status=1; \
-	exit $$status
+	$(MAKE) -k ready-signoff-2.3
 
-# The final layouts of releases 1.0 (both outlines), 1.1 (both outlines), 2.0, 2.1, 2.2 (the spare-cell layout
-# and the metal-only change) and 2.3, rebuilt from this tree
+# The final layouts of releases 1.0 (both outlines), 1.1 (both outlines), 2.0, 2.1 and 2.3, rebuilt from this
+# tree. The 2.2 spare-cell layout and metal-only change, which no delivered layout starts from, are left out:
+# their scripts stay in spares/ and metal/ and run at the 2.2 release commit.
 release-layouts:
 	status=0; \
 	$(MAKE) -k final VARIANT=base || status=1; \
@@ -176,8 +171,6 @@ release-layouts:
 	$(MAKE) -k eco-layout VARIANT=narrow || status=1; \
 	$(MAKE) -k fast-stage STAGE=final || status=1; \
 	$(MAKE) -k fast-narrow-stage STAGE=final || status=1; \
-	$(MAKE) -k spares-layout || status=1; \
-	$(MAKE) -k metal-source metal-layout || status=1; \
 	$(MAKE) -k lowpower-layout || status=1; \
 	exit $$status
 
@@ -192,7 +185,7 @@ release-compare:
 	    if [ "$$actual" = "$$digest" ]; then echo "release-compare: PASS, $$path is the layout of release $$release"; \
 	    else echo "release-compare: FAIL, $$path differs from release $$release ($$actual)"; status=1; fi; \
 	done < $(RELEASE_DIGESTS); \
-	grep -c '^[0-9a-f]' $(RELEASE_DIGESTS) | grep -qx 10 || { echo "release-compare: FAIL, expected 10 digests"; status=1; }; \
+	grep -c '^[0-9a-f]' $(RELEASE_DIGESTS) | grep -qx 12 || { echo "release-compare: FAIL, expected 12 digests"; status=1; }; \
 	exit $$status
 
 # Every earlier release signed off in full: its layouts to GDS and views, its own checks, the sign-off command,
@@ -235,8 +228,8 @@ signoff-earlier:
 DRC_STANDIN_VARIANTS := base narrow base-eco narrow-eco fast fast-narrow fast-narrow-spares fast-narrow-metal \
     fast-narrow-lowpower fast-lowpower
 drc_standin_background = mkdir -p build/signoff; run_standin() { \
-    { $(MAKE) drc-standin VARIANT=$$1 > build/signoff/drc-standin-$$1.log 2>&1; } & standins="$$standins $$!"; }; \
-    run_standin
+    { $(MAKE) drc-standin VARIANT=$$1 DRC_STANDIN_JOBS=$(DRC_STANDIN_JOBS) > build/signoff/drc-standin-$$1.log 2>&1; } & \
+    standins="$$standins $$!"; }; run_standin
 
 # The DRC stand-in on every final layout that make signoff builds, one after another
 .PHONY: drc-standin-all

@@ -101,6 +101,7 @@ ready-views: ready-layouts ready-source
 # fail on a ready raised while the core is in reset
 .PHONY: ready-bench-unrepaired
 ready-ci: ready-source
+	$(MAKE) lowpower-bank-bench-source
 	signoff run signoff/bwm-ready.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-ready
 	signoff run signoff/bwm-fast-narrow-lowpower-ready.toml --only lock,design,bench --out build/signoff/ci-lowpower-ready
 	$(MAKE) ready-bench-unrepaired
@@ -112,3 +113,62 @@ ready-bench-unrepaired: eco-source
 	grep "ready output high while the core is in reset" build/signoff/ready-unrepaired.log \
 	    || { cat build/signoff/ready-unrepaired.log; echo "ready: FAIL, the bench failed for another reason"; exit 1; }
 	@echo "ready: the unrepaired slave failed the bench as it should"
+
+# Whole sign-off of one repaired 1.1 layout: its GDS and views, equivalence with the repaired RTL, the own checks,
+# the floorplan check, the sign-off command beside two more DRC draws, the excerpts, and the pins against the 1.1
+# layout
+.PHONY: ready-signoff-variant ready-signoff-2.4 ready-signoff-2.3
+ready-signoff-variant: ready-source ready-synth
+	$(MAKE) gds handoff VARIANT=$(VARIANT)-ready -o build/bwm-$(VARIANT)-ready/6_final.odb
+	status=0; \
+	$(MAKE) -k equivalence-final own-checks check-clock-slew VARIANT=$(VARIANT)-ready RTL="$(READY_ECO_RTL)" \
+	    CHECK_STAGE=6_final -o build/bwm-$(VARIANT)-ready/6_final.odb || status=1; \
+	python3 checks/floorplan_check.py --def build/bwm-$(VARIANT)-ready/final.def --netlist build/bwm-ready-eco/synth.v \
+	    --pins $(PIN_TABLE) --variant $(VARIANT) --flow-dir flow || status=1; \
+	$(MAKE) -k -j 3 signoff-checks VARIANT=$(VARIANT)-ready SIGNOFF_CONFIG=signoff/bwm-ready.toml \
+	    SIGNOFF_VARIANT=$(VARIANT) || status=1; \
+	$(MAKE) signoff-excerpts VARIANT=$(VARIANT)-ready || status=1; \
+	python3 scripts/pin_compare.py --same --labels 1.1,2.6 --base build/bwm-$(VARIANT)-eco/final.def \
+	    --narrow build/bwm-$(VARIANT)-ready/final.def --output $(COMPARE_DIR)/ready-$(VARIANT) || status=1; \
+	exit $$status
+
+# Whole sign-off of the repaired 2.4 and 2.3 layouts: GDS and views, equivalence with the repaired RTL, the own
+# checks, the floorplan check, the spare rule, the sign-off command beside two more DRC draws, the excerpts, and
+# the pins against the layout that each replaces
+READY_LPB_BUILD := build/bwm-fast-lowpower-ready
+READY_LP_BUILD := build/bwm-fast-narrow-lowpower-ready
+ready-signoff-2.4: ready-source ready-synth
+	$(READY_LPB_MAKE) gds handoff -o $(READY_LPB_BUILD)/6_final.odb
+	$(MAKE) lowpower-bank-bench-source
+	status=0; \
+	$(READY_LPB_MAKE) -k equivalence-final own-checks check-clock-slew CHECK_STAGE=6_final \
+	    -o $(READY_LPB_BUILD)/6_final.odb || status=1; \
+	python3 $(READY_LPB_SOURCE)/checks/floorplan_check.py --def $(READY_LPB_BUILD)/final.def \
+	    --netlist $(READY_LP_NETLIST) --freeze-netlist $(LPB_FREEZE_NETLIST) --pins $(READY_LPB_SOURCE)/$(PIN_TABLE) \
+	    --variant fast-lowpower --flow-dir $(READY_LPB_SOURCE)/flow || status=1; \
+	$(MAKE) -k lowpower-base-spares-check LPB_BUILD=$(READY_LPB_BUILD) || status=1; \
+	$(MAKE) -k -j 3 signoff-checks VARIANT=fast-lowpower-ready SIGNOFF_CONFIG=signoff/bwm-fast-lowpower-ready.toml \
+	    SIGNOFF_VARIANT=fast-lowpower-ready || status=1; \
+	PORT_SDC=$(READY_LPB_SOURCE)/constraints/bwm_func.sdc $(MAKE) signoff-excerpts VARIANT=fast-lowpower-ready \
+	    || status=1; \
+	python3 scripts/pin_compare.py --same --labels 2.4,2.6 --base $(LPB_BUILD)/final.def \
+	    --narrow $(READY_LPB_BUILD)/final.def --output $(COMPARE_DIR)/ready-fast-lowpower || status=1; \
+	exit $$status
+
+ready-signoff-2.3: ready-source ready-synth
+	$(READY_LP_MAKE) gds handoff -o $(READY_LP_BUILD)/6_final.odb
+	$(MAKE) lowpower-bank-bench-source
+	status=0; \
+	$(READY_LP_MAKE) -k equivalence-final own-checks check-clock-slew CHECK_STAGE=6_final \
+	    -o $(READY_LP_BUILD)/6_final.odb || status=1; \
+	python3 $(READY_LP_SOURCE)/checks/floorplan_check.py --def $(READY_LP_BUILD)/final.def \
+	    --netlist $(READY_LP_NETLIST) --pins $(READY_LP_SOURCE)/$(PIN_TABLE) --variant fast-narrow \
+	    --flow-dir $(READY_LP_SOURCE)/flow || status=1; \
+	$(MAKE) -k lowpower-spares-check LP_BUILD=$(READY_LP_BUILD) || status=1; \
+	$(MAKE) -k -j 3 signoff-checks VARIANT=fast-narrow-lowpower-ready \
+	    SIGNOFF_CONFIG=signoff/bwm-fast-narrow-lowpower-ready.toml SIGNOFF_VARIANT=fast-narrow-lowpower-ready || status=1; \
+	PORT_SDC=$(READY_LP_SOURCE)/constraints/bwm_func.sdc $(MAKE) signoff-excerpts \
+	    VARIANT=fast-narrow-lowpower-ready || status=1; \
+	python3 scripts/pin_compare.py --same --labels 2.3,2.6 --base $(LP_BUILD)/final.def \
+	    --narrow $(READY_LP_BUILD)/final.def --output $(COMPARE_DIR)/ready-fast-narrow-lowpower || status=1; \
+	exit $$status

@@ -63,8 +63,8 @@ proc mean_point {points} {
     return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
-# Place a new gate with its inputs joined, and give its output net
-proc new_gate {type inputs point} {
+# Place a new gate with its inputs joined, and give its output net, a new one unless named
+proc new_gate {type inputs point {output ""}} {
     set master [$::db findMaster ${type}_ASAP7_75t_L]
     if {$master eq "NULL"} {
         error "ready: no master $type"
@@ -75,7 +75,9 @@ proc new_gate {type inputs point} {
         [$inst findITerm $pin] connect $net
         lappend ::touched $net
     }
-    set output [odb::dbNet_create $::block ${name}_Y]
+    if {$output eq ""} {
+        set output [odb::dbNet_create $::block ${name}_Y]
+    }
     [$inst findITerm Y] connect $output
     $inst setLocation {*}$point
     lappend ::added $inst
@@ -170,16 +172,22 @@ set link [[$write_ready findITerm SI] getNet]
 [$write_ready findITerm SI] connect $seen_n
 lappend touched $link
 
-# Withdraw each ready at its pin while either reset is seen
+# Withdraw each ready at its pin while either reset is seen. The port keeps its net, since a netlist names the
+# port's net after the port; its driver moves to a new net behind the gate.
 set reset_axi_n [register_near {u_reset_axi.stage_2$*} 1 $pin_point]
 set allowed [new_gate AND2x2 [list A $seen_n B $reset_axi_n] $pin_point]
 foreach port {s_axi_awready_o s_axi_wready_o s_axi_arready_o} point $ready_points {
-    set bterm [$block findBTerm $port]
-    set old [$bterm getNet]
-    $bterm disconnect
-    set gated [new_gate AND2x2 [list A $old B $allowed] $point]
-    $bterm connect $gated
-    lappend touched $old
+    set port_net [[$block findBTerm $port] getNet]
+    set drivers [lmap iterm [$port_net getITerms] {expr {[$iterm getIoType] eq "OUTPUT" ? $iterm : [continue]}}]
+    if {[llength $drivers] != 1 || [llength [$port_net getITerms]] != 1} {
+        error "ready: $port is not driven by one cell alone"
+    }
+    set driver [lindex $drivers 0]
+    set inner [odb::dbNet_create $block eco_ready_${port}_ungated]
+    $driver disconnect
+    $driver connect $inner
+    new_gate AND2x2 [list A $inner B $allowed] $point $port_net
+    lappend touched $port_net
 }
 
 # End a withdrawn transfer with no response: busy and both valids take 0 when a ready met the seen reset

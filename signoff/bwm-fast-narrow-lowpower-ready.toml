@@ -67,7 +67,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_axi.core_reset_seen_q*"]
 reason = "the new register joins the clock tree as a new sink"
 
-# One register and eleven gates with their repair, no start cell moved, removed or resized
+# One register and nine gates with their repair, no start cell moved, removed or resized
 [[goal]]
 figure = "cells_added"
 max = 60
@@ -87,15 +87,6 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 100
-
-# The slave samples the raw core reset once more, at each clk_axi edge, to withdraw a ready at the edge where
-# the reset arrives. That register feeds the ready gates directly: a second stage would be one clk_axi cycle
-# late, and the sample has the rest of the clk_axi cycle to settle.
-[[crossing]]
-scheme = "other"
-from = ["reset_core_n_i"]
-to = ["u_axi.core_reset_seen_q"]
-reason = "raw core reset into the AXI slave's ready gates, one clk_axi stage settling for a clk_axi cycle"
 
 # Hand-off views, committed beside the layout that they model; the netlist, GDS and parasitics by their digests
 [[rebuilt]]
