@@ -13,7 +13,9 @@ cells and the metal-only change, Y rows from the review of the release 2.3
 plan, the low-power revision with gated memory clocks, Z rows from the
 review of its specification section and of the changes made after it, and
 AA rows from the review of the release 2.4 plan, the base revision of
-release 2.3; AA5 and later rows were found while the plan was carried out).
+release 2.3; AA5 and later rows were found while the plan was carried out,
+AB rows from the hand-off views of release 2.5, and AC rows from the AXI
+ready repair of release 2.6).
 
 .. list-table::
    :header-rows: 1
@@ -771,3 +773,47 @@ release 2.3; AA5 and later rows were found while the plan was carried out).
      - The flat run reads a copy of the SPEF renamed into the shell's names,
        and doc/integration.rst warns the top level.
      - shell results equal to the block timed alone (runs/24)
+   * - AC1
+     - A ready raised at the ``clk_axi`` edge that clears the core reset
+       synchronizer stayed high for the whole ``clk_axi`` cycle, so the
+       handshake completed one core edge after the core registers had
+       cleared, against the requirement that no port accepts a transfer while
+       the logic behind it is in reset. The AXI reset had the same pattern.
+     - major
+     - A ``clk_axi`` register samples ``reset_core_n_i`` at every edge. The
+       three readies are gated with it and with the synchronized AXI reset,
+       and a transfer whose ready was withdrawn ends with no response.
+     - the locked testbench's ``reset_core`` run, which fails on the
+       unrepaired slave (``make ready-bench-unrepaired``) and passes on the
+       repaired one
+   * - AC2
+     - Gating the readies with the synchronized core reset gives a path from
+       ``clk_core`` to the AXI outputs of one core period less the 850 ps
+       output delay: 45 ps at 943.4 ps after uncertainty and pin skew, and
+       less than nothing at 833.3 ps.
+     - major
+     - The gate takes the ``clk_axi`` sample instead, which leaves a whole
+       ``clk_axi`` period, and the raw pin keeps its one-period bound into
+       the sample.
+     - the setup slack of the new paths in each layout
+   * - AC3
+     - When the synchronized core reset is asserted at a ``clk_axi`` edge, a
+       ready raised one ``clk_axi`` cycle earlier still completes its
+       handshake at that edge, the edge at which the core registers clear.
+       Withdrawing it would take the ready down at the core edge between,
+       with the timing of AC2.
+     - minor
+     - The transfer is answered with SLVERR, and doc/interface.rst, section
+       Resets, states the edge.
+     - the testbench's ``reset_core`` sweep, whose ready check starts one
+       ``clk_axi`` edge later in this case
+   * - AC4
+     - The new register samples the asynchronous pin in a single stage and
+       feeds the ready gates directly. A second stage would withdraw the
+       ready one ``clk_axi`` cycle late.
+     - minor
+     - The sample has the rest of its ``clk_axi`` cycle to settle before any
+       register or the master uses it, as the two synchronizer stages that
+       the pin clears directly do. Sign-off's crossing check takes it under
+       the raw resets' entry.
+     - sign-off's crossings check; the testbench has no metastability
