@@ -265,9 +265,14 @@ foreach net [lsort -unique $touched] {
 global_route -end_incremental
 detailed_route -output_drc $reports/6_final_drc.rpt -verbose 1
 
-# Fill, join the supplies and write the layout and its parasitics
+# Fill, join the supplies and write the layout and its parasitics. A layout read from DEF has lost the
+# supply rules, and without them the new fillers join no supply.
 filler_placement $filler_cells
 check_placement -verbose
+if {![llength [$block getGlobalConnects]]} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+}
 global_connect
 foreach inst $old_cells {
     $inst setDoNotTouch 0
