@@ -1,4 +1,4 @@
-# Stand-alone constraints of Loiblpass-BWM (bwm), layout bwm-fast-lowpower-ready, release 2.6-2.4, final DEF sha256 728e5f7ce5eb5f57016465fa2daceaaab8c67b229a78c345437bba67216248f6
+# Stand-alone constraints of Loiblpass-BWM (bwm), layout bwm-fast-lowpower-ready, release 2.6-2.4, final DEF sha256 9283852b7e0e93707653946642112ce723520c7de5fd3770d754758117ddbb04
 # mode shift, corner fast, as read from build/ready-lowpower/src/constraints/bwm_shift.sdc on the hand-off parasitics with this corner alone
 # Every -reference_pin is the register that the port budgets chose here (reference_arrivals.csv).
 ###############################################################################

@@ -1,4 +1,4 @@
-# Stand-alone constraints of Loiblpass-BWM (bwm), layout bwm-fast-narrow-lowpower-ready, release 2.6-2.3, final DEF sha256 c1789ad0a0367229f5e92dd3208ad4a9fb79982fb6a95fc4f00947bceb491a3f
+# Stand-alone constraints of Loiblpass-BWM (bwm), layout bwm-fast-narrow-lowpower-ready, release 2.6-2.3, final DEF sha256 cae3589bf88b2076f72c87e38c61716a713e3f1d585f04a572897de0c4b0f13e
 # mode shift, corner slow, as read from build/ready-lowpower/src/constraints/bwm_shift.sdc on the hand-off parasitics with this corner alone
 # Every -reference_pin is the register that the port budgets chose here (reference_arrivals.csv).
 ###############################################################################
