@@ -172,22 +172,21 @@ set link [[$write_ready findITerm SI] getNet]
 [$write_ready findITerm SI] connect $seen_n
 lappend touched $link
 
-# Withdraw each ready at its pin while either reset is seen. The port keeps its net, since a netlist names the
-# port's net after the port; its driver moves to a new net behind the gate.
+# Withdraw each ready while either reset is seen, ahead of the port's own buffer, which must stay the only cell
+# that drives the port
 set reset_axi_n [register_near {u_reset_axi.stage_2$*} 1 $pin_point]
 set allowed [new_gate AND2x2 [list A $seen_n B $reset_axi_n] $pin_point]
-foreach port {s_axi_awready_o s_axi_wready_o s_axi_arready_o} point $ready_points {
+foreach port {s_axi_awready_o s_axi_wready_o s_axi_arready_o} {
     set port_net [[$block findBTerm $port] getNet]
     set drivers [lmap iterm [$port_net getITerms] {expr {[$iterm getIoType] eq "OUTPUT" ? $iterm : [continue]}}]
-    if {[llength $drivers] != 1 || [llength [$port_net getITerms]] != 1} {
-        error "ready: $port is not driven by one cell alone"
+    set buffer [[lindex $drivers 0] getInst]
+    if {[llength $drivers] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
+        error "ready: $port is not driven by one buffer"
     }
-    set driver [lindex $drivers 0]
-    set inner [odb::dbNet_create $block eco_ready_${port}_ungated]
-    $driver disconnect
-    $driver connect $inner
-    new_gate AND2x2 [list A $inner B $allowed] $point $port_net
-    lappend touched $port_net
+    set input [$buffer findITerm A]
+    set old [$input getNet]
+    $input disconnect
+    $input connect [new_gate AND2x2 [list A $old B $allowed] [centre $buffer]]
 }
 
 # End a withdrawn transfer with no response: busy and both valids take 0 when a ready met the seen reset
