@@ -1,4 +1,4 @@
-# Stand-alone constraints of Loiblpass-BWM (bwm), layout bwm-fast-lowpower-ready, release 2.6-2.4, final DEF sha256 9283852b7e0e93707653946642112ce723520c7de5fd3770d754758117ddbb04
+# Stand-alone constraints of Loiblpass-BWM (bwm), layout bwm-fast-lowpower-ready, release 2.6-2.4, final DEF sha256 f51e091211899032699075ec3ad6b4d7692b6fb7da37825b6733cfdca06837e8
 # mode shift, corner fast, as read from build/ready-lowpower/src/constraints/bwm_shift.sdc on the hand-off parasitics with this corner alone
 # Every -reference_pin is the register that the port budgets chose here (reference_arrivals.csv).
 ###############################################################################

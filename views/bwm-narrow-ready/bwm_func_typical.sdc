@@ -1,4 +1,4 @@
-# Stand-alone constraints of Loiblpass-BWM (bwm), layout bwm-narrow-ready, release 2.6-1.1-narrow, final DEF sha256 65fd5e9c280e406e77585ee49cc775a8f80b65a329eb611d425c3a2cb03ef647
+# Stand-alone constraints of Loiblpass-BWM (bwm), layout bwm-narrow-ready, release 2.6-1.1-narrow, final DEF sha256 7337809181c473876053dc95a5b81befac55e02e593bc29d042c0a7ca1c68609
 # mode func, corner typical, as read from constraints/bwm_func.sdc on the hand-off parasitics with this corner alone
 # Every -reference_pin is the register that the port budgets chose here (reference_arrivals.csv).
 ###############################################################################
