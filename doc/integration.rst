@@ -10,8 +10,9 @@ and the registers are given in the interface page (doc/interface.rst), and
 the floorplan in the specification (doc/specification.rst, section
 Floorplan).
 
-Two revisions are delivered from one frozen netlist. The base revision has
-the full outline. The narrow revision has the same height and its east edge
+Release 2.6 delivers four layouts, a base and a narrow revision at each of
+the two core clocks (section Hand-off views). The base revision has the
+full outline. The narrow revision has the same height and its east edge
 moved in, to a width of the base width x 51/55. Its north, south and west
 pins are at the same positions as in the base revision, and its east pins
 keep their order and move with the edge. You can therefore wire the north,
@@ -133,38 +134,40 @@ Four layouts can be placed in a quadrant. Each is handed off with the text
 views in a folder of ``views/``, which the repository holds and sign-off's
 rebuilt check compares with the views built from the layout, and with its
 netlist, GDS and parasitics, which the repository names only by their
-digests in that folder. Release 2.5 re-issued these views; the layouts are
-byte for byte those of their releases.
+digests in that folder. Release 2.6 issued these views for the four
+repaired layouts (section Release 2.6), each in ``views/<layout>/``. The
+views of the layouts that they replace stay in ``views/`` under their old
+names, and ``make views-earlier`` rebuilds them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 14 14 12 32
+   :widths: 30 18 13 10 29
 
    * - Layout
      - Release
      - Core clock
      - Outline
-     - Views
-   * - ``bwm-base-eco``
-     - 1.1 base
+     - Replaces
+   * - ``bwm-base-ready``
+     - 2.6, 1.1 base
      - 943.4 ps
      - base
-     - ``views/bwm-base-eco/``
-   * - ``bwm-narrow-eco``
-     - 1.1 narrow
+     - ``bwm-base-eco`` (1.1 base)
+   * - ``bwm-narrow-ready``
+     - 2.6, 1.1 narrow
      - 943.4 ps
      - narrow
-     - ``views/bwm-narrow-eco/``
-   * - ``bwm-fast-lowpower``
-     - 2.4
+     - ``bwm-narrow-eco`` (1.1 narrow)
+   * - ``bwm-fast-lowpower-ready``
+     - 2.6, 2.4
      - 833.3 ps
      - base
-     - ``views/bwm-fast-lowpower/``
-   * - ``bwm-fast-narrow-lowpower``
-     - 2.3
+     - ``bwm-fast-lowpower`` (2.4)
+   * - ``bwm-fast-narrow-lowpower-ready``
+     - 2.6, 2.3
      - 833.3 ps
      - narrow
-     - ``views/bwm-fast-narrow-lowpower/``
+     - ``bwm-fast-narrow-lowpower`` (2.3)
 
 ``make views`` writes the views of all four into ``build/views/<layout>/``
 from the final layouts that ``make signoff`` builds, and ``make
@@ -202,28 +205,29 @@ time stamps, so a rebuilt GDS is byte for byte the same.
    * - ``bwm.v.sha256``, ``bwm.gds.sha256``, ``bwm.spef.sha256``
      - Digests of the netlist, GDS and parasitics
    * - ``pin_compare/``
-     - Pin comparison of the pair that shares a wiring, 1.1 base with 1.1
-       narrow and 2.4 with 2.3 (section Pin comparison)
+     - Pin comparison of the pair that shares a wiring, ``bwm-base-ready``
+       with ``bwm-narrow-ready`` and ``bwm-fast-lowpower-ready`` with
+       ``bwm-fast-narrow-lowpower-ready`` (section Pin comparison)
 
 Every model, stand-alone SDC, abstract and netlist names its layout,
 release and the SHA-256 of its final DEF from
 ``runs/release_layouts.sha256`` in its header. The tables and the pin
-comparison carry no header of their own, and their folder names the layout. Each model and each
-stand-alone SDC was written in a router session with its corner alone,
-because a session with several corners writes the slow clock-to-output
-into the fast model. The ``handoff/`` folder in each layout's build holds
-the views of the earlier releases' flow, and for these four layouts it is
-replaced by ``views/``.
+comparison carry no header of their own, and their folder names the layout.
+Each model and each stand-alone SDC was written in a router session with its
+corner alone, because a session with several corners writes the slow
+clock-to-output into the fast model. The ``handoff/`` folder in each
+layout's build holds the views of the earlier releases' flow, and for these
+four layouts it is replaced by ``views/``.
 
 Reading the views
 ~~~~~~~~~~~~~~~~~
 
 Time the top level with the models one corner at a time, as sign-off does.
-In OpenSTA, for the slow corner of release 2.4:
+In OpenSTA, for the slow corner of the repaired 2.4 layout:
 
 .. code-block:: tcl
 
-   read_liberty views/bwm-fast-lowpower/bwm_func_slow.lib
+   read_liberty views/bwm-fast-lowpower-ready/bwm_func_slow.lib
    read_verilog top.v
    link_design top
    read_sdc top.sdc
@@ -233,11 +237,11 @@ In OpenROAD, read the kit's technology LEF and then ``bwm.lef``, which
 defines ``bwm`` as a ``CLASS BLOCK`` macro of the die's size. To time the
 block flat instead, read ``build/views/<layout>/bwm.v`` with the top's
 netlist and ``bwm.spef`` for the instance. Note that the router, read with
-``read_spef -path``, left out the resistance of the block's port nets
-(STA-3192), which put clock-to-output up to 6.9 ps early and the
-``clk_axi_i`` insertion 6.5 ps short. The project's own flat runs read a
-copy of the SPEF renamed into the shell's names (``handoff/shell_spef.py``)
-instead.
+``read_spef -path``, leaves out the resistance of the block's port nets
+(STA-3192). On the views of release 2.5 this put clock-to-output up to
+6.9 ps early and the ``clk_axi_i`` insertion 6.5 ps short. The project's
+own flat runs read a copy of the SPEF renamed into the shell's names
+(``handoff/shell_spef.py``) instead.
 
 Each input was characterised at the transition that ``BUFx4_ASAP7_75t_L``
 gives at that port, the driving cell that the constraints state. The
@@ -249,29 +253,29 @@ the largest figure in the table's last column.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 32 17 17 17 17
 
    * - Layout (slow corner)
      - ``clk_core_i``
      - ``clk_axi_i``
      - ``clk_sys_i``
      - slowest other input
-   * - ``bwm-base-eco``
+   * - ``bwm-base-ready``
      - 17.2 ps
      - 46.0 ps
      - 22.5 ps
      - 31.1 ps (``scan_en_i``)
-   * - ``bwm-narrow-eco``
+   * - ``bwm-narrow-ready``
      - 16.1 ps
      - 44.0 ps
      - 19.9 ps
-     - 35.5 ps (``scan_en_i``)
-   * - ``bwm-fast-lowpower``
+     - 35.8 ps (``scan_en_i``)
+   * - ``bwm-fast-lowpower-ready``
      - 16.5 ps
      - 47.1 ps
      - 41.9 ps
      - 51.3 ps (``reset_axi_n_i``)
-   * - ``bwm-fast-narrow-lowpower``
+   * - ``bwm-fast-narrow-lowpower-ready``
      - 24.1 ps
      - 49.7 ps
      - 43.6 ps
@@ -279,7 +283,7 @@ the largest figure in the table's last column.
 
 The outputs were characterised into the constraints' 4 fF, and their tables
 reach 92 fF. With 46 fF on every output at the slow corner, clock-to-output
-grew by 85 to 116 ps on average, and the model stayed within 0.4 ps of the
+grew by 88 to 116 ps on average, and the model stayed within 0.4 ps of the
 flat block.
 
 What the models carry
@@ -299,8 +303,9 @@ The models leave out:
   from ``clk_sys`` into the timestamp synchronizer and the bounds from the
   lockup latches into their scan inputs), which are inside the block;
 - the raw resets' one-period ``set_max_delay -ignore_clock_latency`` bound,
-  which the model turns into a setup arc against the synchronizer's clock,
-  122 to 238 ps more optimistic than the bound;
+  which the model turns into a setup arc against the clock of the
+  registers that sample the reset, 73 to 202 ps more optimistic than the
+  bound;
 - the unread inputs (``tap_addr_i`` bits 11..0 of each tap and
   ``s_axi_awaddr_i``, ``s_axi_araddr_i`` bits 1..0), which have no arc, and
   the response bits ``s_axi_bresp_o[0]`` and ``s_axi_rresp_o[0]``, which are
@@ -315,10 +320,14 @@ Apply exactly this to each model, and nothing more:
   8 ps for hold, and 20 ps more between ``clk_core`` and ``clk_axi``. Without
   it, setup was 26 to 31 ps and hold 6 to 11 ps optimistic.
 
+The figures without derate and without uncertainty were measured on the
+views of release 2.5 and not again for release 2.6.
+
 The insertion in the models carries no derate, so add the 5 % early and late
 yourself when you budget clock skew at the top level. Against the derated
-flat tree it is 5 to 13 ps late on the minimum and 6 to 14.5 ps early on the
-maximum, and without derates it agrees within 2.6 ps.
+flat tree it is 4.1 to 13.1 ps late on the minimum and 2.6 to 14.4 ps early
+on the maximum. Where the two differ by more than 5 ps, the tree without
+derates agrees with the model within 2.6 ps.
 
 Port budgets at the block's pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -345,8 +354,8 @@ given against the clock at the block's pin, with the reference arrival of
 On the flat block these numeric budgets gave the same slack as the
 stand-alone constraints on every port within 0.01 ps, once the common-path
 credit that the router gives an output against its reference register was
-left out. That credit reaches 19.5 to 41.4 ps on the outputs, and neither the
-numeric budgets nor the model can carry it.
+left out. The largest credit in each layout, mode and corner is 11.8 to
+35.5 ps, and neither the numeric budgets nor the model can carry it.
 
 The sign-off timer counts an output's capture from the reference
 register's late arrival for setup and from its early arrival for hold, so
@@ -362,31 +371,40 @@ figures. The worst over-limit outputs read:
      - setup, model (slow)
      - hold, sign-off (fast)
      - hold, model (fast)
-   * - ``bwm-base-eco``
-     - +140.7 ps
-     - +94.6 ps
-     - +46.4 ps
+   * - ``bwm-base-ready``
+     - +141.7 ps
+     - +95.2 ps
+     - +46.5 ps
      - +23.6 ps
-   * - ``bwm-narrow-eco``
-     - +137.2 ps
-     - +95.6 ps
-     - +46.7 ps
+   * - ``bwm-narrow-ready``
+     - +136.2 ps
+     - +95.8 ps
+     - +46.0 ps
      - +24.7 ps
-   * - ``bwm-fast-lowpower``
-     - +103.1 ps
-     - +55.5 ps
+   * - ``bwm-fast-lowpower-ready``
+     - +105.5 ps
+     - +54.0 ps
      - +41.6 ps
-     - +16.2 ps
-   * - ``bwm-fast-narrow-lowpower``
-     - +69.0 ps
-     - +18.5 ps
-     - +51.4 ps
-     - +26.1 ps
+     - +16.1 ps
+   * - ``bwm-fast-narrow-lowpower-ready``
+     - +70.0 ps
+     - +20.6 ps
+     - +50.6 ps
+     - +26.7 ps
+
+The sign-off figures are those of the record runs (section Release 2.6),
+and the model figures those of ``make handoff-check`` on the views committed
+at 4ed4b01.
+Setup is timed by ``scripts/port_paths.tcl`` on the slow-corner parasitics,
+and hold in the same way on the fast-corner parasitics. The model figures
+come from ``make handoff-check``. On every layout the worst bit is the same
+in sign-off and in the model.
 
 The stand-alone constraints hold the reference registers that the budgets
 chose on the hand-off parasitics in the router. Sign-off's timer, on its own
-extraction, chose other registers, whose arrivals at the 2.4 layout's slow
-and fast corners lie within 1.4 ps of the shipped ones.
+extraction, chooses other registers. On the 2.4 layout of release 2.5 their
+arrivals at the slow and fast corners lay within 1.4 ps of the shipped
+ones. This was not measured again on the repaired layouts.
 
 Model against flat
 ~~~~~~~~~~~~~~~~~~
@@ -403,57 +421,58 @@ and also if it is more than 5 ps pessimistic, unless ``handoff/model_notes.csv``
 names the cause. Of the 762 ports, 656 are checked in each mode and corner,
 and 106 are counted as not checked with their reason: the 100 unread
 address bits, ``scan_en_i`` (held by case analysis), the two tied response
-bits and the three raw resets.
+bits and the three raw resets. On each of the four layouts, 13,718 of
+13,718 checks passed and 742 items were not checked.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 10 33 33
+   :widths: 30 10 30 30
 
    * - Layout
      - Mode
      - Worst optimism of the model
      - Worst pessimism of the model
-   * - ``bwm-base-eco``
+   * - ``bwm-base-ready``
      - func
-     - 3.1 ps, ``s_axi_wdata_i[15]`` setup (slow)
+     - 3.1 ps, ``s_axi_wdata_i[9]`` setup (slow)
      - 2.4 ps, ``s_axi_rdata_o[20]`` setup (fast)
-   * - ``bwm-base-eco``
+   * - ``bwm-base-ready``
      - shift
-     - 3.1 ps, ``s_axi_araddr_i[4]`` setup (slow)
+     - 3.1 ps, ``s_axi_wdata_i[12]`` setup (slow)
      - 2.4 ps, ``s_axi_rdata_o[20]`` setup (fast)
-   * - ``bwm-narrow-eco``
+   * - ``bwm-narrow-ready``
      - func
-     - 2.6 ps, ``s_axi_awaddr_i[12]`` setup (slow)
-     - 2.2 ps, ``s_axi_rdata_o[12]`` clock-to-output (fast)
-   * - ``bwm-narrow-eco``
+     - 2.6 ps, ``s_axi_wdata_i[14]`` setup (slow)
+     - 2.2 ps, ``s_axi_wready_o`` setup (fast)
+   * - ``bwm-narrow-ready``
      - shift
-     - 2.6 ps, ``s_axi_awaddr_i[12]`` setup (slow)
-     - 2.2 ps, ``s_axi_rdata_o[12]`` clock-to-output (fast)
-   * - ``bwm-fast-lowpower``
+     - 2.6 ps, ``s_axi_wdata_i[14]`` setup (slow)
+     - 2.2 ps, ``s_axi_wready_o`` setup (fast)
+   * - ``bwm-fast-lowpower-ready``
      - func
      - 3.2 ps, ``s_axi_wdata_i[19]`` setup (slow)
-     - 2.4 ps, ``s_axi_rdata_o[24]`` setup (fast)
-   * - ``bwm-fast-lowpower``
+     - 2.6 ps, ``s_axi_awready_o`` setup (fast)
+   * - ``bwm-fast-lowpower-ready``
      - shift
      - 3.2 ps, ``s_axi_wdata_i[19]`` setup (slow)
-     - 2.4 ps, ``s_axi_rdata_o[24]`` clock-to-output (fast)
-   * - ``bwm-fast-narrow-lowpower``
+     - 2.6 ps, ``s_axi_awready_o`` setup (fast)
+   * - ``bwm-fast-narrow-lowpower-ready``
      - func
-     - 3.1 ps, ``s_axi_wdata_i[6]`` setup (slow)
-     - 2.2 ps, ``s_axi_bresp_o[1]`` clock-to-output (fast)
-   * - ``bwm-fast-narrow-lowpower``
+     - 3.1 ps, ``s_axi_wdata_i[13]`` setup (slow)
+     - 2.3 ps, ``s_axi_arready_o`` setup (fast)
+   * - ``bwm-fast-narrow-lowpower-ready``
      - shift
-     - 3.1 ps, ``s_axi_wdata_i[6]`` setup (slow)
-     - 2.2 ps, ``s_axi_bresp_o[1]`` setup (fast)
+     - 3.1 ps, ``s_axi_wdata_i[7]`` setup (slow)
+     - 2.3 ps, ``s_axi_arready_o`` setup (fast)
 
 The pin capacitances agree to 0.001 fF. No port needed a note for
 pessimism. The same target times the flat block with each stand-alone SDC
 and with the constraints as sign-off reads them, and requires equal slack at
 every port (762 of 762 in each mode and corner), and it compares each
-abstract with its final DEF (7 of 7 rules on every layout). Each check is
-seen to fail on its bad inputs: a model arc moved 20 ps later or earlier, a
-stand-alone SDC without driving cells, a pin moved by one track and a gap in
-the M5 obstructions.
+abstract with its final DEF (7 of 7 rules on every layout). ``make
+handoff-check-bad`` feeds each check inputs on which it must fail: a model
+arc moved 20 ps later or earlier, a stand-alone SDC without driving cells, a
+pin moved by one track and a gap in the M5 obstructions.
 
 What the top level checks itself
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -463,9 +482,10 @@ The models cannot show the following, so the top level must time them:
 - the arrival of the clock pins, with ``clk_core_i`` and ``clk_axi_i``
   within 20 ps of each other at every corner (section Clock pin arrival);
 - the transition at every input, against the characterised one;
-- the one-period bound from each raw reset pin into its synchronizer (and
-  from ``reset_core_n_i`` into the AXI slave's sample of it), as
-  ``set_max_delay -ignore_clock_latency`` with no hold check.
+- the one-period bound from each raw reset pin into its synchronizer, and
+  from ``reset_core_n_i`` into ``u_axi.core_reset_seen_q``, the ``clk_axi``
+  register of the repaired layouts that samples it, as ``set_max_delay
+  -ignore_clock_latency`` with no hold check.
 
 Clock pin arrival
 ~~~~~~~~~~~~~~~~~
@@ -926,6 +946,116 @@ on five feed nets, and the memories clock 33 to 117 ps before the register
 mean at the slow corner (2.3: 52 to 78 ps). The gates of bank 6 and the
 stamp memory hang one level below the root buffer, so those two clock
 earliest. Five hold buffers end on chains to memory inputs (2.3: 16).
+
+Release 2.6
+-----------
+
+Release 2.6 repairs the AXI slave in the four layouts that a quadrant can
+take, by a functional ECO on each routed layout (doc/design_review.rst,
+rows AC1 to AC4). Each repaired layout keeps the outline, the clocks, the
+port budgets and every pin, shape for shape, of the layout that it
+replaces, and its function apart from the repair. ``BLOCK_ID`` is
+unchanged. You can therefore place it where the replaced layout stands and
+keep your wiring and your driver.
+
+What changes for you is the readies in a core reset. The slave now samples
+``reset_core_n_i`` at every ``clk_axi`` edge and gates its readies with that
+sample, so a ready raised at the edge that first samples the pin low is
+withdrawn at once. The transfer that it offered is neither accepted nor
+answered. The master keeps it valid, and the slave accepts it after the
+core logic leaves reset (doc/interface.rst, section Resets).
+
+The sample is one new ``clk_axi`` register, ``u_axi.core_reset_seen_q``,
+which each layout carries with nine gates and one repair buffer. No cell of
+the replaced layout moved. The raw reset's one-period bound now also ends
+at this register, and the top level must keep it (section What the top
+level checks itself).
+
+In the table, ``<v>`` is ``base``, ``narrow``, ``fast-lowpower`` or
+``fast-narrow-lowpower``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - View
+     - Where it lands
+     - Target
+   * - GDS, DEF
+     - ``build/bwm-<v>-ready/final.gds``, ``final.def``
+     - ``make ready-views``
+   * - netlist, SPEF
+     - ``build/bwm-<v>-ready/6_final.v``, ``6_final.spef``
+     - the same target
+   * - hand-off views (section Hand-off views)
+     - ``views/bwm-<v>-ready/``, committed
+     - ``make views``, or ``make views-bwm-<v>-ready`` for one layout
+   * - sign-off with the own checks, the equivalence of the final netlist,
+       DRC draws and excerpts, and for 2.4 and 2.3 the spare check
+     - ``build/signoff/bwm-<v>-ready/`` and
+       ``runs/signoff/bwm-<v>-ready_*.txt``
+     - ``make ready-signoff-variant VARIANT=base`` (or ``narrow``), ``make
+       ready-signoff-2.4``, ``make ready-signoff-2.3``
+   * - pins against the replaced layout, every shape
+     - ``build/handoff_compare/ready-<v>/``
+     - the same sign-off targets
+
+The figures below come from the record runs of the four layouts (slow-corner
+setup, fast-corner hold, power at the typical corner on the workload run),
+made on the first version of the ECO, before the supply rules and the gates
+ahead of the port buffers (runs/26_axi_ready_repair.rst). The slacks differ
+from those of the replaced layouts by 2.4 ps at most, and the power by less
+than 0.01 mW. The sign-off of the final layouts is to confirm them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Figure
+     - 1.1 base
+     - 1.1 narrow
+     - 2.4
+     - 2.3
+   * - setup, worst path
+     - +28.2 ps
+     - +45.7 ps
+     - +22.6 ps
+     - +33.0 ps
+   * - hold, worst path
+     - +5.5 ps
+     - +3.5 ps
+     - +1.6 ps
+     - +4.5 ps
+   * - tap input slack (65 % of the period outside)
+     - +41.5 ps
+     - +45.7 ps
+     - +22.6 ps
+     - +59.9 ps
+   * - over-limit output slack (65 % of the period outside)
+     - +141.7 ps
+     - +136.2 ps
+     - +105.5 ps
+     - +70.0 ps
+   * - port skew
+     - 6.2 ps
+     - 8.3 ps
+     - 15.8 ps
+     - 12.4 ps
+   * - power, whole workload run
+     - 98.0 mW
+     - 99.3 mW
+     - 56.6 mW
+     - 56.2 mW
+   * - utilisation
+     - 55.5 %
+     - 59.9 %
+     - 56.4 %
+     - 60.8 %
+   * - placed cells
+     - 68,928
+     - 68,164
+     - 70,296
+     - 70,247
 
 Estimates
 ---------

@@ -1745,6 +1745,16 @@ so the 20 ps allowance between the two clock pins is checked by timing
 alone, and the two-sample agreement of the timestamp is checked only as far
 as a simulation without metastability can show it.
 
+The AXI slave samples ``reset_core_n_i`` in one ``clk_axi`` register, which
+feeds the ready gates directly. The sample settles for the rest of its
+``clk_axi`` cycle before it is used, as the two synchronizer stages that the
+pin clears directly do, and no simulation shows a late settling. When the
+synchronized core reset is asserted at a ``clk_axi`` edge, a ready raised
+one ``clk_axi`` cycle earlier still completes its handshake at that edge, at
+which the core registers clear, and the transfer is answered with SLVERR.
+The bench's ready check starts one ``clk_axi`` edge after that edge, so it
+does not see this case.
+
 The speed grade's bench is the locked release 1.1 bench at 833.3 ps. Its
 tightest paths are the tap inputs into the capture clock gates and the tap
 broadcast into the filters' address compares, which stay ripple chains.
