@@ -5,8 +5,50 @@ Every release of Loiblpass-BWM is one commit, signed off by a single
 ``make signoff`` from a clean checkout with an empty build folder and the
 thread counts that the Makefile pins. The sign-off figures of releases 1.0
 to 2.1, and of 2.2 and 2.3, are gathered in the last two sections. The
-README holds those of the requirements' clock (1.1) and of the current
-speed grade (2.4 base and 2.3 narrow), whose views release 2.5 re-issued.
+README holds those of the four layouts that release 2.6 repairs.
+
+Release 2.6
+-----------
+
+Release 2.6 repairs the AXI slave in the four layouts that a quadrant can
+take, by a functional ECO on each routed layout: 1.1 base
+(``bwm-base-ready``) and 1.1 narrow (``bwm-narrow-ready``) at 943.4 ps,
+2.4 (``bwm-fast-lowpower-ready``) and 2.3 (``bwm-fast-narrow-lowpower-ready``)
+at 833.3 ps. Each replaces the layout of the same function and outline,
+whose pins it keeps shape for shape. ``BLOCK_ID`` is unchanged.
+
+* A ready raised at the ``clk_axi`` edge that cleared the core reset
+  synchronizer stayed high for that ``clk_axi`` cycle and completed a
+  handshake after the core registers had cleared. A ``clk_axi`` register
+  now samples ``reset_core_n_i`` at every edge, the three readies are gated
+  with it and with the synchronized AXI reset, and a transfer whose ready
+  was withdrawn ends with no response (doc/interface.rst, section Resets;
+  review rows AC1 to AC4).
+* ``eco/ready_reset.patch`` holds the RTL change, applied to copies of the
+  1.1 and 2.3 trees, and ``eco/ready_reset.tcl`` puts one register and nine
+  gates into each routed layout, with one buffer of repair. No start cell
+  moves. Each ready is gated ahead of its port's output buffer.
+* The locked testbench's ``reset_core`` run now starts its ready check one
+  ``clk_axi`` edge earlier. Releases 1.0 to 2.5 fail it, since every
+  earlier function has the fault, so ``make signoff-earlier`` no longer
+  passes their bench check.
+* The hand-off views of the four repaired layouts are committed in
+  ``views/``; those of the layouts that they replace stay beside them.
+* The 2.2 spare-cell layout and metal-only change are no longer rebuilt by
+  ``make signoff``, since no delivered layout starts from them. Their
+  scripts stay in spares/ and metal/ and run at the 2.2 release commit
+  aa08f25.
+
+Release 2.6 is not yet signed off. A clean-checkout ``make signoff`` at
+a2f231a rebuilt every layout as digested and passed the hand-off checks,
+and its sign-off runs found two faults of the ECO script: filler supply pins
+on no net in 2.4 (grid check) and ready ports driven by logic in 1.1 base
+(electrical check). Both were fixed, and at 4ed4b01 the final layouts pass
+equivalence, the own checks, the rebuilt check and ``make handoff-check``.
+The sign-off command with the release bars passed on 1.1 narrow
+(``SIGNOFF PASS bwm-narrow-ready: 31 passed``). The 2.3 run had passed 22 checks, none failing, when these notes were written. The 1.1 base and 2.4
+runs were stopped by the machine running out of memory, so release 2.6 has
+no tag yet (runs/26_axi_ready_repair.rst).
 
 Release 2.5
 -----------
