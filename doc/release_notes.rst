@@ -46,7 +46,8 @@ on no net in 2.4 (grid check) and ready ports driven by logic in 1.1 base
 (electrical check). Both were fixed, and at 4ed4b01 the final layouts pass
 equivalence, the own checks, the rebuilt check and ``make handoff-check``.
 The sign-off command with the release bars passed on 1.1 narrow
-(``SIGNOFF PASS bwm-narrow-ready: 31 passed``). The 2.3 run had passed 22 checks, none failing, when these notes were written. The 1.1 base and 2.4
+(``SIGNOFF PASS bwm-narrow-ready: 31 passed``) and on 2.3
+(``SIGNOFF PASS bwm-fast-narrow-lowpower-ready: 31 passed``). The 1.1 base and 2.4
 runs were stopped by the machine running out of memory, so release 2.6 has
 no tag yet (runs/26_axi_ready_repair.rst).
 

@@ -179,7 +179,12 @@ the figures of the record run on the script's first version. The figures
 (runs/signoff/bwm-narrow-ready_*.txt) equal those of the record run: setup
 +45.7 ps, hold +3.5 ps, tap input +45.7 ps, over-limit output +136.2 ps,
 port skew 8.3 ps, power 99.3 mW, IR drop 0.85 % and 0.97 %. The surviving
-mutant is the known one, the record sums memory's clock inverted. The 2.3 run had passed 22 checks, none failing, when this record was written, and was still running.
+mutant is the known one, the record sums memory's clock inverted. The 2.3 run passed as well::
+
+   SIGNOFF PASS bwm-fast-narrow-lowpower-ready: 31 passed; not applicable: antenna, levels, faults
+
+with rebuilt 20 of 20 and record 17 of 17: setup +32.8 ps, hold +4.5 ps,
+port skew 12.2 ps, power 56.2 mW, IR drop 0.35 %.
 
 Not run for this release: the DRC stand-in on the undrawn windows and the
 further DRC draws, the bad inputs of ``make handoff-check`` on the final
