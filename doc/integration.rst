@@ -392,9 +392,12 @@ figures. The worst over-limit outputs read:
      - +50.6 ps
      - +26.7 ps
 
-The sign-off figures are those of the record runs (section Release 2.6),
-and the model figures those of ``make handoff-check`` on the views committed
-at 4ed4b01.
+The sign-off figures are those of the record runs on the ECO's first
+version (runs/26_axi_ready_repair.rst); the release run at fe5da49 gave the
+same setup on 1.1 narrow and 2.4, +142.8 ps on 1.1 base and +69.5 ps on
+2.3. The model figures are those of ``make handoff-check`` on the views
+committed at 4ed4b01, which the release run's rebuilt check found equal to
+those built from the final layouts.
 Setup is timed by ``scripts/port_paths.tcl`` on the slow-corner parasitics,
 and hold in the same way on the fast-corner parasitics. The model figures
 come from ``make handoff-check``. On every layout the worst bit is the same
@@ -1000,12 +1003,14 @@ In the table, ``<v>`` is ``base``, ``narrow``, ``fast-lowpower`` or
      - ``build/handoff_compare/ready-<v>/``
      - the same sign-off targets
 
-The figures below come from the record runs of the four layouts (slow-corner
-setup, fast-corner hold, power at the typical corner on the workload run),
-made on the first version of the ECO, before the supply rules and the gates
-ahead of the port buffers (runs/26_axi_ready_repair.rst). The slacks differ
-from those of the replaced layouts by 2.4 ps at most, and the power by less
-than 0.01 mW. The sign-off of the final layouts is to confirm them.
+The figures below come from the sign-off runs of the four layouts in the
+release run of ``make signoff`` at fe5da49 (slow-corner setup, fast-corner
+hold, power at the typical corner on the workload run;
+runs/26_axi_ready_repair.rst). The slacks differ from those of the replaced
+layouts by 2.4 ps at most. At the requirements' 613 ps outside the block,
+rather than 65 % of the period, the 2.4 tap inputs would miss by 48.8 ps
+and its over-limit outputs keep +34.1 ps, and the 2.3 tap inputs would miss
+by 11.7 ps and its over-limit outputs by 1.9 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1020,27 +1025,27 @@ than 0.01 mW. The sign-off of the final layouts is to confirm them.
      - +28.2 ps
      - +45.7 ps
      - +22.6 ps
-     - +33.0 ps
+     - +32.8 ps
    * - hold, worst path
      - +5.5 ps
      - +3.5 ps
      - +1.6 ps
      - +4.5 ps
    * - tap input slack (65 % of the period outside)
-     - +41.5 ps
+     - +40.5 ps
      - +45.7 ps
      - +22.6 ps
-     - +59.9 ps
+     - +59.7 ps
    * - over-limit output slack (65 % of the period outside)
-     - +141.7 ps
+     - +142.8 ps
      - +136.2 ps
      - +105.5 ps
-     - +70.0 ps
+     - +69.5 ps
    * - port skew
      - 6.2 ps
      - 8.3 ps
      - 15.8 ps
-     - 12.4 ps
+     - 12.2 ps
    * - power, whole workload run
      - 98.0 mW
      - 99.3 mW

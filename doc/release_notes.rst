@@ -4,8 +4,8 @@ Release notes
 Every release of Loiblpass-BWM is one commit, signed off by a single
 ``make signoff`` from a clean checkout with an empty build folder and the
 thread counts that the Makefile pins. The sign-off figures of releases 1.0
-to 2.1, and of 2.2 and 2.3, are gathered in the last two sections. The
-README holds those of the four layouts that release 2.6 repairs.
+to 2.1, and of 2.2 to 2.4, are gathered in the last two sections. The
+README holds those of release 2.6.
 
 Release 2.6
 -----------
@@ -38,18 +38,26 @@ whose pins it keeps shape for shape. ``BLOCK_ID`` is unchanged.
   ``make signoff``, since no delivered layout starts from them. Their
   scripts stay in spares/ and metal/ and run at the 2.2 release commit
   aa08f25.
+* On 2.4 and 2.3 the ECO's router also moved the wires of 44 and 50 nets
+  that the ECO does not touch, 12 clock tree nets among them on each, with
+  the core clock's first levels. The worst clock tree pin of 2.3 rose from
+  61.5 to 63.1 ps (limit 75 ps); the other figures moved by 2.4 ps at most
+  (README, section Targets and results).
 
-Release 2.6 is not yet signed off. A clean-checkout ``make signoff`` at
-a2f231a rebuilt every layout as digested and passed the hand-off checks,
-and its sign-off runs found two faults of the ECO script: filler supply pins
-on no net in 2.4 (grid check) and ready ports driven by logic in 1.1 base
-(electrical check). Both were fixed, and at 4ed4b01 the final layouts pass
-equivalence, the own checks, the rebuilt check and ``make handoff-check``.
-The sign-off command with the release bars passed on 1.1 narrow
-(``SIGNOFF PASS bwm-narrow-ready: 31 passed``) and on 2.3
-(``SIGNOFF PASS bwm-fast-narrow-lowpower-ready: 31 passed``). The 1.1 base and 2.4
-runs were stopped by the machine running out of memory, so release 2.6 has
-no tag yet (runs/26_axi_ready_repair.rst).
+Release 2.6 is commit fe5da49 (tag v2.6). ``make signoff`` at fe5da49 ran
+from a clean checkout, rebuilt the eight earlier layouts and the four
+repaired ones byte for byte as runs/release_layouts.sha256 states, and
+gave, with the release bars, the rebuilt check of the committed views (20
+of 20 on each layout), the record check and, on 2.4, the five gating
+faults
+(runs/26_axi_ready_repair.rst, section Release run)::
+
+   SIGNOFF PASS bwm-base-ready: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS bwm-fast-lowpower-ready: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS bwm-narrow-ready: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS bwm-fast-narrow-lowpower-ready: 31 passed; not applicable: antenna, levels, faults
+
+The README holds its figures.
 
 Release 2.5
 -----------
@@ -409,31 +417,32 @@ Every scan chain shifts in every configuration. The 2.0 hold buffers are
 1,308 at the tap capture, 4 on memory inputs and 3,384 elsewhere, and those
 of 2.1 are 1,214, 125 and 3,018.
 
-Figures of releases 2.2 and 2.3
--------------------------------
+Figures of releases 2.2 to 2.4
+------------------------------
 
 The two 2.2 columns come from the record runs of release 2.2, the
 spare-cell layout's at 60977ad and the metal-only change's at 93221cc
-(runs/18_spares_and_metal_change.rst), and the 2.3 column from the record
-run at e9d0588 (runs/20_memory_clock_gating.rst). All three were given
+(runs/18_spares_and_metal_change.rst), the 2.3 column from the record
+run at e9d0588 (runs/20_memory_clock_gating.rst), and the 2.4 column from
+the record run at eaf42ca (runs/22_base_revision.rst). All four were given
 again by their release runs. Power and IR drop rest on the memories'
 typical views and are estimates.
 
 .. csv-table::
-   :header: "Figure", "Target (limit)", "2.2 spare-cell layout", "2.2 metal-only change", "2.3 low-power revision"
-   :widths: 20 22 19 19 20
+   :header: "Figure", "Target (limit)", "2.2 spare-cell layout", "2.2 metal-only change", "2.3 low-power revision", "2.4 base revision"
+   :widths: 16 18 16 16 16 18
 
-   "core clock period", "833.3 ps", "833.3 ps", "833.3 ps", "833.3 ps"
-   "setup slack, slow corner, both modes", "no violation, 28 ps uncertainty, 5 % OCV", "+27.3 ps", "+26.9 ps", "+33.0 ps"
-   "hold slack, fast corner, both modes", "no violation, 8 ps uncertainty", "+5.8 ps", "+5.8 ps", "+3.9 ps"
-   "tap input slack", "no violation with 65 % of the period outside the block", "+65.2 ps", "+62.5 ps", "+61.0 ps"
-   "over-limit output slack", "no violation with 65 % of the period outside the block", "+79.2 ps", "+67.2 ps", "+69.0 ps"
-   "port skew (port registers from the mean clock arrival)", "41.7 ps", "6.3 ps", "6.4 ps", "12.8 ps"
-   "utilization (scan netlist and macros)", "55 % narrow", "55.26 % (spares add 0.61 points of placed area)", "as the spare-cell layout", "55.57 % (with spares)"
-   "cells, final layout", "at most 100,000", "70,123", "70,123 (no cell added)", "70,236 (1,195 spares)"
-   "SLVT share", "at most 25 %", "7.7 %", "7.7 %", "7.9 %"
-   "power, workload run, typical corner", "estimate; 2.3: at most 75.0 mW", "108.2 mW", "108.2 mW", "56.2 mW"
-   "static IR drop, VDD and VSS", "3 % per rail", "0.94 %, 1.04 %", "0.94 %, 1.04 %", "0.31 %, 0.35 %"
-   "clock tree slew, worst pin, slow corner", "75 ps on every clock tree pin", "53.7 ps", "53.7 ps", "61.5 ps"
-   "clock pin slew at the registers, typical corner", "60 ps", "35.2 ps", "34.6 ps", "37.1 ps"
-   "scan chains", "16, lengths within 5 %", "774 to 776", "774 to 776", "779 to 781"
+   "core clock period", "833.3 ps", "833.3 ps", "833.3 ps", "833.3 ps", "833.3 ps"
+   "setup slack, slow corner, both modes", "no violation, 28 ps uncertainty, 5 % OCV", "+27.3 ps", "+26.9 ps", "+33.0 ps", "+24.5 ps"
+   "hold slack, fast corner, both modes", "no violation, 8 ps uncertainty", "+5.8 ps", "+5.8 ps", "+3.9 ps", "+1.5 ps"
+   "tap input slack", "no violation with 65 % of the period outside the block", "+65.2 ps", "+62.5 ps", "+61.0 ps", "+24.5 ps"
+   "over-limit output slack", "no violation with 65 % of the period outside the block", "+79.2 ps", "+67.2 ps", "+69.0 ps", "+103.1 ps"
+   "port skew (port registers from the mean clock arrival)", "41.7 ps", "6.3 ps", "6.4 ps", "12.8 ps", "15.5 ps"
+   "utilization (scan netlist and macros)", "55 % narrow, 51 % base", "55.26 % (spares add 0.61 points of placed area)", "as the spare-cell layout", "55.57 % (with spares)", "51.53 %, 52.10 % with spares (outline judged on the freeze netlist, 50.91 %)"
+   "cells, final layout", "at most 100,000", "70,123", "70,123 (no cell added)", "70,236 (1,195 spares)", "70,285 (1,220 spares)"
+   "SLVT share", "at most 25 %", "7.7 %", "7.7 %", "7.9 %", "8.4 %"
+   "power, workload run, typical corner", "estimate; 2.3 and 2.4: at most 75.0 mW", "108.2 mW", "108.2 mW", "56.2 mW", "56.6 mW"
+   "static IR drop, VDD and VSS", "3 % per rail", "0.94 %, 1.04 %", "0.94 %, 1.04 %", "0.31 %, 0.35 %", "0.37 %, 0.45 %"
+   "clock tree slew, worst pin, slow corner", "75 ps on every clock tree pin", "53.7 ps", "53.7 ps", "61.5 ps", "55.9 ps"
+   "clock pin slew at the registers, typical corner", "60 ps", "35.2 ps", "34.6 ps", "37.1 ps", "40.0 ps"
+   "scan chains", "16, lengths within 5 %", "774 to 776", "774 to 776", "779 to 781", "779 to 782"

@@ -44,7 +44,20 @@ the write ready register and ahead of it in its chain, the NOR of its
 input, the AND of the two reset terms, one AND at each ready pin, the
 AO21 that detects a withdrawn ready and one AND in front of each of the
 three registers that it clears. Repair then adds one buffer for slew, the
-touched nets are routed again, and the layout is filled.
+router routes the touched nets again, and the layout is filled.
+
+The router does not hold the other wires. On the 1.1 layouts it changed
+the touched nets, 24 on 1.1 base and 25 on 1.1 narrow, and on 1.1 base one
+jog of one more net. On 2.4 and 2.3, whose start databases are read from
+DEF, it also moved the wires of 44 and 50 nets that the ECO did not touch,
+12 of them clock tree nets on each layout, among them the core clock's
+first levels (``clknet_1_0_0_clk_core_i`` and ``clknet_2_0_0_clk_core_i``,
+on 2.3 the root net as well). The cause was not traced. Sign-off's frozen
+check holds the clock tree's cells and connections, not its wires, and
+passed. The effect was measured: the worst clock tree pin of 2.3 rose from
+61.5 to 63.1 ps (limit 75 ps), at ``clkbuf_2_0_0_clk_core_i/A`` at the
+slow corner, and that of 2.4 stayed at 55.9 ps; setup, hold and port skew
+were signed off on the result (section Release run).
 
 Three faults of the script were found on the way, each by a sign-off
 check, and each was fixed in the script, which then ran again on all four
@@ -149,7 +162,7 @@ At commit 4ed4b01 in the working build:
      - EQUIVALENT on all four
    * - four-state reset run, SLVT share, scan chains and shift
      - PASS on all four; SLVT 1.7, 1.1, 8.4 and 7.9 %; chains of 759 to
-       775, 762 to 780, 779 to 782 and 779 to 783 flip-flops
+       775, 762 to 780, 779 to 783 and 779 to 782 flip-flops
    * - clock tree slew, 3 corners x 2 modes
      - every pin within its limit on all four
    * - floorplan check
@@ -158,7 +171,8 @@ At commit 4ed4b01 in the working build:
    * - spare rule of 2.4 and 2.3
      - PASS, 1,220 and 1,195 spares
    * - pins against the replaced layout, every shape
-     - PASS, 764 pins, 0 of 5 rules broken (1.1 base, 2.4)
+     - PASS, 764 pins, 0 of 5 rules broken (1.1 base, 2.4; the other two
+       in the release run)
    * - ``make handoff-check`` on the views of 4ed4b01
      - 13,718 of 13,718 checks passed on each layout, 742 not checked with
        their reason; worst 3.2 ps optimistic and 2.6 ps pessimistic;
@@ -186,21 +200,129 @@ mutant is the known one, the record sums memory's clock inverted. The 2.3 run pa
 with rebuilt 20 of 20 and record 17 of 17: setup +32.8 ps, hold +4.5 ps,
 port skew 12.2 ps, power 56.2 mW, IR drop 0.35 %.
 
-Not run for this release: the DRC stand-in on the undrawn windows and the
-further DRC draws, the bad inputs of ``make handoff-check`` on the final
-views (on the views of a2f231a every bad input failed for its reason, but
-the 2.3 abstract's, which had not finished when that run was stopped), and
-the
-sign-off of 1.1 base and 2.4 on the final layouts. A clean-checkout
-``make signoff`` of the final commit has not run.
+In the working build at fe5da49, the 1.1 base layout's whole sign-off
+(``make signoff-release-1.1-base``, with the two further DRC draws) was then
+started together with that of 2.4, and passed::
+
+   SIGNOFF PASS bwm-base-ready: 31 passed; not applicable: antenna, levels, faults
+
+with rebuilt 20 of 20 and record 17 of 17, both further draws passing
+(126 of 276 windows drawn together) and the pins against 1.1 base equal.
+The 2.4 target beside it stopped before its sign-off started: both targets
+copy the 2.4 source tree when a stamp has changed, and the two copies met
+(``Reversed (or previously applied) patch detected``). ``make signoff``
+runs the two targets only after the layout steps have made every copy, so
+it does not meet this.
+
+Release run
+-----------
+
+``make signoff`` ran at fe5da49 from a clean checkout with an empty build
+folder, from 02:11 to 06:08 UTC (3 hours 56 minutes), beside the 1.1 base
+run above for its first hour and beside CI for its last hour. It exited
+with status 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Result
+   * - release-compare, 12 final DEFs against runs/release_layouts.sha256
+     - 12 of 12 equal: the eight earlier layouts of 1.0 to 2.4 and the four
+       repaired ones
+   * - equivalence of each final netlist with the repaired RTL
+     - EQUIVALENT on all four
+   * - four-state reset run, SLVT share, scan chains and shift
+     - PASS on all four; SLVT 1.7, 1.1, 8.4 and 7.9 %; chains of 759 to
+       775, 762 to 780, 779 to 783 and 779 to 782 flip-flops
+   * - clock tree slew, 3 corners x 2 modes
+     - every pin within 75 ps on all four; worst 57.9, 56.1, 55.9 and
+       63.1 ps, each at the slow corner
+   * - floorplan check
+     - PASS on all four; utilization 51.04 % (1.1 base), 55.05 % (1.1
+       narrow), 50.91 % for the 2.4 outline on the freeze netlist; 2.3
+       55.52 %, not judged, as for release 2.3
+   * - spare rule of 2.4 and 2.3
+     - PASS, 1,220 and 1,195 spares
+   * - pins against the replaced layout, every shape
+     - PASS on all four, 764 pins, 0 of 5 rules broken
+   * - ``make handoff-check`` and its bad inputs
+     - 13,718 of 13,718 checks passed on each layout, 742 not checked with
+       their reason; worst 3.1, 2.6, 3.2 and 3.1 ps optimistic and 2.4,
+       2.2, 2.6 and 2.3 ps pessimistic; abstracts 7 of 7 rules; every bad
+       input failed for its reason
+   * - sign-off command, release bars, with the rebuilt and record checks
+     - SIGNOFF PASS on all four (below)
+   * - two further DRC draws on each layout
+     - pass on all four, 0 violations in each draw; together 126 of 276,
+       120 of 264, 129 of 276 and 123 of 264 windows drawn
+   * - DRC stand-in on the undrawn windows
+     - PASS on all four, no judged marker in 150, 144, 147 and 141 undrawn
+       windows; the planted M2 spacing error on 2.4 failed as it should,
+       naming M2.S.1
+
+::
+
+   SIGNOFF PASS bwm-base-ready: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS bwm-fast-lowpower-ready: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS bwm-narrow-ready: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS bwm-fast-narrow-lowpower-ready: 31 passed; not applicable: antenna, levels, faults
+
+Each run's rebuilt check passed 20 of 20 and its record check 17 of 17, and
+the 2.4 run caught the five gating faults (5 of 5). The surviving mutants
+are the known ones: the record sums memory's clock inverted on 1.1, the
+bank's empty-drain compare stuck at 1 on 2.4 and 2.3. The figures, in the
+README's table and in runs/signoff/bwm-*-ready_*.txt:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - 1.1 base
+     - 1.1 narrow
+     - 2.4
+     - 2.3
+   * - setup (slow)
+     - +28.2 ps
+     - +45.7 ps
+     - +22.6 ps
+     - +32.8 ps
+   * - hold (fast)
+     - +5.5 ps
+     - +3.5 ps
+     - +1.6 ps
+     - +4.5 ps
+   * - tap input, over-limit output
+     - +40.5, +142.8 ps
+     - +45.7, +136.2 ps
+     - +22.6, +105.5 ps
+     - +59.7, +69.5 ps
+   * - port skew
+     - 6.2 ps
+     - 8.3 ps
+     - 15.8 ps
+     - 12.2 ps
+   * - power, workload run (typical)
+     - 98.0 mW
+     - 99.3 mW
+     - 56.6 mW
+     - 56.2 mW
+   * - IR drop, VDD and VSS
+     - 0.98, 0.97 %
+     - 0.85, 0.97 %
+     - 0.37, 0.45 %
+     - 0.31, 0.35 %
 
 CI
 --
 
-CI from a clean checkout of 0c97112, with an empty HOME and at the lowest
-priority beside the release run, passed in 61 minutes (3,670 s). It now
-runs the bench, coverage and mutants of the repaired 1.1 RTL (mutants 2 of
-2), the bench of the repaired 2.3 RTL with its extra benches, and the
-unrepaired 1.1 bench, which must fail on a ready raised while the core is
-in reset. A second CI run at 4ed4b01 was stopped to give the sign-off runs
-the cores.
+CI from a clean checkout of 98fe38e, with an empty HOME and at the lowest
+priority beside the last hour of the release run, passed in 58 minutes
+(``make ci``, exit status 0). It runs the bench, coverage and mutants of
+the repaired 1.1 RTL, the bench of the repaired 2.3 RTL with its extra
+benches, and the unrepaired 1.1 bench, which must fail on a ready raised
+while the core is in reset. The commits after 98fe38e change only runs/
+and the documents. An earlier CI run from a clean checkout of 0c97112
+passed in 61 minutes.

@@ -54,3 +54,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 25_release_2_5,f064e9d,sign-off,,,,,,,"release 2.5: make signoff from a clean checkout in 3 h 55 min; ten earlier layouts byte-identical to their releases, the 80 committed view files rebuilt equal; SIGNOFF PASS with the release bars for 1.1 base and narrow, 2.4 and 2.3, each with rebuilt 20 of 20 and record 17 of 17, the 2.4 gating faults 5 of 5; model against flat within 3.2 ps on every checked port, abstracts 7 of 7 rules, all bad inputs fail; DRC stand-ins pass on all four; CI 85 min"
 26_ready_eco,4ed4b01,ECO,,,,,0,,"release 2.6: the AXI ready repair by ECO on 1.1 base and narrow, 2.4 and 2.3: one register, nine gates and one repair buffer each, no start cell moved, router violations 0; flow setup +23.96, +42.08, +13.76 and +21.96 ps, hold +5.62, +3.89, +2.32 and +5.09 ps; final netlists equivalent to the repaired RTL; own checks pass; handoff-check 13,718 of 13,718 on each, worst 3.2 ps optimistic and 2.6 ps pessimistic"
 26_release_run_a2f231a,a2f231a,sign-off,,,,,,,"make signoff from a clean checkout: 12 of 12 layouts as digested, views rebuilt equal, handoff-check passed on all four; stopped after the grid check failed on 2.4 (filler supply pins on no net) and the electrical check on 1.1 base (ready ports driven by logic), both fixed in the ECO script"
+26_release_2_6,fe5da49,sign-off,,,,,,,"release 2.6: make signoff from a clean checkout in 3 h 56 min; 12 of 12 final DEFs byte-identical to their digests (eight earlier layouts, four repaired); SIGNOFF PASS with the release bars for 1.1 base and narrow, 2.3 (31 checks) and 2.4 (32, gating faults 5 of 5), each with rebuilt 20 of 20 and record 17 of 17; equivalence, own checks, floorplan, spare rule and pins against the replaced layouts pass on all four; handoff-check 13,718 of 13,718 each with all bad inputs failing; DRC draws and stand-ins pass on all four; CI 58 min at 98fe38e"
