@@ -323,6 +323,6 @@ priority beside the last hour of the release run, passed in 58 minutes
 (``make ci``, exit status 0). It runs the bench, coverage and mutants of
 the repaired 1.1 RTL, the bench of the repaired 2.3 RTL with its extra
 benches, and the unrepaired 1.1 bench, which must fail on a ready raised
-while the core is in reset. The commits after 98fe38e change only runs/
-and the documents. An earlier CI run from a clean checkout of 0c97112
+while the core is in reset. The commits after 98fe38e change only runs/,
+a row of tb/pending and the documents. An earlier CI run from a clean checkout of 0c97112
 passed in 61 minutes.
