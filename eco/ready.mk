@@ -1,10 +1,10 @@
-# Release 2.6: the AXI ready repair as an ECO on each delivered layout
+# Release 2.7: the AXI ready latch as an ECO on each delivered layout
 
 # The patch goes into copies of the 1.1 tree (build/eco/src), of the 2.3 tree (build/lowpower/src) and of the
 # 2.4 tree (build/lowpower-base/src). The ECO script then edits each delivered routed layout into
 # build/bwm-LAYOUT-ready.
-READY_PATCH := eco/ready_reset.patch
-READY_SCRIPT := eco/ready_reset.tcl
+READY_PATCH := eco/ready_latch.patch
+READY_SCRIPT := eco/ready_latch.tcl
 READY_ECO_DIR := build/ready-eco
 READY_ECO_SOURCE := $(READY_ECO_DIR)/src
 READY_ECO_RTL = $(addprefix $(READY_ECO_SOURCE)/,$(sort $(wildcard rtl/*.sv)))
@@ -15,6 +15,10 @@ READY_LPB_SOURCE := $(READY_LPB_DIR)/src
 READY_LP_MAKE = $(MAKE) -C $(READY_LP_SOURCE) VARIANT=fast-narrow-lowpower-ready PLACE_DENSITY=$(LP_DENSITY)
 READY_LPB_MAKE = $(MAKE) -C $(READY_LPB_SOURCE) VARIANT=fast-lowpower-ready PLACE_DENSITY=$(LPB_DENSITY)
 READY_LP_NETLIST := build/bwm-fast-narrow-lowpower-ready/synth.v
+
+# The four-state simulation of the repaired RTL needs a model of the latch cell, which the patch adds to each copy
+READY_RTL_MODELS = $(READY_ECO_SOURCE)/sim/ICGx1_ASAP7_75t_L.v $(READY_ECO_SOURCE)/sim/DHLx1_ASAP7_75t_L.v $(MACRO_MODELS)
+READY_COPY_MODELS := sim/ICGx1_ASAP7_75t_L.v sim/DHLx1_ASAP7_75t_L.v sim/fakeregfile_64x64.v sim/fakeram_256x64.v
 
 .PHONY: ready-source ready-synth ready-layouts ready-views ready-ci
 
@@ -122,13 +126,13 @@ ready-signoff-variant: ready-source ready-synth
 	$(MAKE) gds handoff VARIANT=$(VARIANT)-ready -o build/bwm-$(VARIANT)-ready/6_final.odb
 	status=0; \
 	$(MAKE) -k equivalence-final own-checks check-clock-slew VARIANT=$(VARIANT)-ready RTL="$(READY_ECO_RTL)" \
-	    CHECK_STAGE=6_final -o build/bwm-$(VARIANT)-ready/6_final.odb || status=1; \
+	    RTL_MODELS="$(READY_RTL_MODELS)" CHECK_STAGE=6_final -o build/bwm-$(VARIANT)-ready/6_final.odb || status=1; \
 	python3 checks/floorplan_check.py --def build/bwm-$(VARIANT)-ready/final.def --netlist build/bwm-ready-eco/synth.v \
 	    --pins $(PIN_TABLE) --variant $(VARIANT) --flow-dir flow || status=1; \
 	$(MAKE) -k -j 3 signoff-checks VARIANT=$(VARIANT)-ready SIGNOFF_CONFIG=signoff/bwm-ready.toml \
 	    SIGNOFF_VARIANT=$(VARIANT) || status=1; \
 	$(MAKE) signoff-excerpts VARIANT=$(VARIANT)-ready || status=1; \
-	python3 scripts/pin_compare.py --same --labels 1.1,2.6 --base build/bwm-$(VARIANT)-eco/final.def \
+	python3 scripts/pin_compare.py --same --labels 1.1,2.7 --base build/bwm-$(VARIANT)-eco/final.def \
 	    --narrow build/bwm-$(VARIANT)-ready/final.def --output $(COMPARE_DIR)/ready-$(VARIANT) || status=1; \
 	exit $$status
 
@@ -142,7 +146,7 @@ ready-signoff-2.4: ready-source ready-synth
 	$(MAKE) lowpower-bank-bench-source
 	status=0; \
 	$(READY_LPB_MAKE) -k equivalence-final own-checks check-clock-slew CHECK_STAGE=6_final \
-	    -o $(READY_LPB_BUILD)/6_final.odb || status=1; \
+	    RTL_MODELS="$(READY_COPY_MODELS)" -o $(READY_LPB_BUILD)/6_final.odb || status=1; \
 	python3 $(READY_LPB_SOURCE)/checks/floorplan_check.py --def $(READY_LPB_BUILD)/final.def \
 	    --netlist $(READY_LP_NETLIST) --freeze-netlist $(LPB_FREEZE_NETLIST) --pins $(READY_LPB_SOURCE)/$(PIN_TABLE) \
 	    --variant fast-lowpower --flow-dir $(READY_LPB_SOURCE)/flow || status=1; \
@@ -151,7 +155,7 @@ ready-signoff-2.4: ready-source ready-synth
 	    SIGNOFF_VARIANT=fast-lowpower-ready || status=1; \
 	PORT_SDC=$(READY_LPB_SOURCE)/constraints/bwm_func.sdc $(MAKE) signoff-excerpts VARIANT=fast-lowpower-ready \
 	    || status=1; \
-	python3 scripts/pin_compare.py --same --labels 2.4,2.6 --base $(LPB_BUILD)/final.def \
+	python3 scripts/pin_compare.py --same --labels 2.4,2.7 --base $(LPB_BUILD)/final.def \
 	    --narrow $(READY_LPB_BUILD)/final.def --output $(COMPARE_DIR)/ready-fast-lowpower || status=1; \
 	exit $$status
 
@@ -160,7 +164,7 @@ ready-signoff-2.3: ready-source ready-synth
 	$(MAKE) lowpower-bank-bench-source
 	status=0; \
 	$(READY_LP_MAKE) -k equivalence-final own-checks check-clock-slew CHECK_STAGE=6_final \
-	    -o $(READY_LP_BUILD)/6_final.odb || status=1; \
+	    RTL_MODELS="$(READY_COPY_MODELS)" -o $(READY_LP_BUILD)/6_final.odb || status=1; \
 	python3 $(READY_LP_SOURCE)/checks/floorplan_check.py --def $(READY_LP_BUILD)/final.def \
 	    --netlist $(READY_LP_NETLIST) --pins $(READY_LP_SOURCE)/$(PIN_TABLE) --variant fast-narrow \
 	    --flow-dir $(READY_LP_SOURCE)/flow || status=1; \
@@ -169,6 +173,6 @@ ready-signoff-2.3: ready-source ready-synth
 	    SIGNOFF_CONFIG=signoff/bwm-fast-narrow-lowpower-ready.toml SIGNOFF_VARIANT=fast-narrow-lowpower-ready || status=1; \
 	PORT_SDC=$(READY_LP_SOURCE)/constraints/bwm_func.sdc $(MAKE) signoff-excerpts \
 	    VARIANT=fast-narrow-lowpower-ready || status=1; \
-	python3 scripts/pin_compare.py --same --labels 2.3,2.6 --base $(LP_BUILD)/final.def \
+	python3 scripts/pin_compare.py --same --labels 2.3,2.7 --base $(LP_BUILD)/final.def \
 	    --narrow $(READY_LP_BUILD)/final.def --output $(COMPARE_DIR)/ready-fast-narrow-lowpower || status=1; \
 	exit $$status

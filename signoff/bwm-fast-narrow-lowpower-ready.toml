@@ -6,7 +6,7 @@ design = "build/ready-lowpower/design.json"
 [vars]
 variant = "fast-narrow-lowpower-ready"
 
-# Release 2.6 in the 2.3 layout: the 2.3 function with the AXI ready repair, as an ECO on the routed 2.3
+# Release 2.7 in the 2.3 layout: the 2.3 function with the AXI ready repair, as an ECO on the routed 2.3
 # layout; the repaired 2.3 netlist is the reference of both
 [files]
 synth = "build/bwm-fast-narrow-lowpower-ready/synth.v"
@@ -64,10 +64,10 @@ plusargs = ["+seed=1", "+seed=2"]
 [frozen]
 start = "build/bwm-fast-narrow-lowpower/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_axi.core_reset_seen_q*"]
-reason = "the new register joins the clock tree as a new sink"
+except = ["u_axi.u_core_reset_latch"]
+reason = "the new latch joins the clk_axi tree as a new sink"
 
-# One register and nine gates with their repair, no start cell moved, removed or resized
+# One latch and nine gates with their repair, no start cell moved, removed or resized
 [[goal]]
 figure = "cells_added"
 max = 60
@@ -87,6 +87,12 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 100
+
+# The ready gate's latch
+[[allow]]
+what = "latch"
+names = ["u_axi.u_core_reset_latch"]
+reason = "the latch holds the synchronized core reset while clk_axi is low, so that a reset asserted at the core edge between two clk_axi edges reaches the ready outputs at the next clk_axi edge"
 
 # Hand-off views, committed beside the layout that they model; the netlist, GDS and parasitics by their digests
 [[rebuilt]]

@@ -5,7 +5,7 @@ design = "build/ready-eco/design.json"
 [vars]
 variant = "base"
 
-# Release 2.6 in the 1.1 function: the repaired RTL, its synthesis for the equivalence check, and the ECO's layout
+# Release 2.7 in the 1.1 function: the repaired RTL, its synthesis for the equivalence check, and the ECO's layout
 [files]
 synth = "build/bwm-ready-eco/synth.v"
 def = "build/bwm-$variant-ready/final.def"
@@ -16,10 +16,10 @@ gds = "build/bwm-$variant-ready/final.gds"
 [frozen]
 start = "build/bwm-$variant-eco/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_axi.core_reset_seen_q*"]
-reason = "the new register joins the clock tree as a new sink"
+except = ["u_axi.u_core_reset_latch"]
+reason = "the new latch joins the clk_axi tree as a new sink"
 
-# One register and nine gates with their repair, no start cell moved, removed or resized
+# One latch and nine gates with their repair, no start cell moved, removed or resized
 [[goal]]
 figure = "cells_added"
 max = 60
@@ -39,6 +39,12 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 100
+
+# The ready gate's latch
+[[allow]]
+what = "latch"
+names = ["u_axi.u_core_reset_latch"]
+reason = "the latch holds the synchronized core reset while clk_axi is low, so that a reset asserted at the core edge between two clk_axi edges reaches the ready outputs at the next clk_axi edge"
 
 # Hand-off views, committed beside the layout that they model; the netlist, GDS and parasitics by their digests
 [[rebuilt]]
