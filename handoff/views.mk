@@ -10,10 +10,10 @@ VIEWS_SCRIPTS := handoff/views.tcl handoff/finish_views.py flow/libraries.tcl ha
 VIEWS_DIGESTS := runs/release_layouts.sha256
 
 # Release, constraints and pin-comparison partner of each layout
-VIEWS_RELEASE_bwm-base-ready := 2.6-1.1-base
-VIEWS_RELEASE_bwm-narrow-ready := 2.6-1.1-narrow
-VIEWS_RELEASE_bwm-fast-lowpower-ready := 2.6-2.4
-VIEWS_RELEASE_bwm-fast-narrow-lowpower-ready := 2.6-2.3
+VIEWS_RELEASE_bwm-base-ready := 2.7-1.1-base
+VIEWS_RELEASE_bwm-narrow-ready := 2.7-1.1-narrow
+VIEWS_RELEASE_bwm-fast-lowpower-ready := 2.7-2.4
+VIEWS_RELEASE_bwm-fast-narrow-lowpower-ready := 2.7-2.3
 VIEWS_RELEASE_bwm-base-eco := 1.1-base
 VIEWS_RELEASE_bwm-narrow-eco := 1.1-narrow
 VIEWS_RELEASE_bwm-fast-lowpower := 2.4

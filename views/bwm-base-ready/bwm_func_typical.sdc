@@ -1,4 +1,4 @@
-# Stand-alone constraints of Loiblpass-BWM (bwm), layout bwm-base-ready, release 2.6-1.1-base, final DEF sha256 de74b02af95bbc367a2d9b8d1eb66cb02de18c27e6dbeb08a999e6b5e57a544c
+# Stand-alone constraints of Loiblpass-BWM (bwm), layout bwm-base-ready, release 2.7-1.1-base, final DEF sha256 7e132fc994a04e156a90338a007e5bcd9366af1651d5aab3ff8f4ba17a57ddf7
 # mode func, corner typical, as read from constraints/bwm_func.sdc on the hand-off parasitics with this corner alone
 # Every -reference_pin is the register that the port budgets chose here (reference_arrivals.csv).
 ###############################################################################
