@@ -83,7 +83,7 @@ early-check: $(BUILD)/3_place.odb
 # design and placement of the 2.0 speed grade and of the narrow speed grade, the 2.2 status register's bench and
 # its bad input, the lock, design and placement of release 2.3 with its bank and record benches, the lock,
 # design, netlist digest and placement of release 2.4, the bench, coverage and mutants of the repaired RTL of
-# release 2.6 with the unrepaired bench's failure, the hand-off checks' shell generator and bad inputs on small
+# release 2.7 with the unrepaired bench's failure, the hand-off checks' shell generator and bad inputs on small
 # inputs of their own, both 1.0 variants through placement with their checks, the pins of the two placed
 # layouts side by side, and the own checks on the base's placed layout
 .PHONY: ci-layout
@@ -110,7 +110,7 @@ ci-layout:
 	$(MAKE) early-check
 	$(MAKE) floorplan-check
 
-# Whole sign-off of release 2.6: every earlier layout rebuilt, the four delivered layouts repaired by the ECO,
+# Whole sign-off of release 2.7: every earlier layout rebuilt, the four delivered layouts repaired by the ECO,
 # and each final DEF compared with the digest of its release, then the hand-off views of the repaired layouts.
 # The four configurations are then signed off two at a time, each with its own checks, the sign-off command and
 # two further DRC draws, beside the views' model and abstract checks in the first pair and their bad inputs in
