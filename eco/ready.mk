@@ -114,7 +114,7 @@ ready-bench-unrepaired: eco-source
 	if signoff run signoff/bwm-eco.toml --only bench --out build/signoff/ready-unrepaired \
 	    > build/signoff/ready-unrepaired.log 2>&1; then \
 	    cat build/signoff/ready-unrepaired.log; echo "ready: FAIL, the unrepaired slave passed the bench"; exit 1; fi
-	grep "ready output high while the core is in reset" build/signoff/ready-unrepaired.log \
+	grep -h -m 1 "ready output high while the core is in reset" build/signoff/ready-unrepaired/bench/run.test=reset_core*.log \
 	    || { cat build/signoff/ready-unrepaired.log; echo "ready: FAIL, the bench failed for another reason"; exit 1; }
 	@echo "ready: the unrepaired slave failed the bench as it should"
 
