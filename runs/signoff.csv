@@ -31,19 +31,19 @@ bwm-base-eco,timed_endpoints,51140
 bwm-base-eco,wire_length_um,464425
 bwm-base-ready,bench_cycles,7287
 bwm-base-ready,bench_records_per_cycle,8
-bwm-base-ready,cell_area_um2,10570.4
+bwm-base-ready,cell_area_um2,10570.2
 bwm-base-ready,core_area_um2,25110.4
 bwm-base-ready,die_area_um2,26087.8
-bwm-base-ready,excepted_endpoints,288
+bwm-base-ready,excepted_endpoints,284
 bwm-base-ready,exceptions,12
-bwm-base-ready,hold_slack_ns,0.005501
+bwm-base-ready,hold_slack_ns,0.005496
 bwm-base-ready,max_delays_ns,0.9434
 bwm-base-ready,period_ns,0.9434
-bwm-base-ready,power_mw,97.9962
-bwm-base-ready,setup_slack_ns,0.028209
-bwm-base-ready,synth_cells,58169
-bwm-base-ready,timed_endpoints,51144
-bwm-base-ready,wire_length_um,464630
+bwm-base-ready,power_mw,97.996
+bwm-base-ready,setup_slack_ns,0
+bwm-base-ready,synth_cells,58622
+bwm-base-ready,timed_endpoints,51142
+bwm-base-ready,wire_length_um,464542
 bwm-fast,bench_cycles,7315
 bwm-fast,bench_records_per_cycle,8
 bwm-fast,cell_area_um2,10605.6
@@ -76,19 +76,19 @@ bwm-fast-lowpower,timed_endpoints,51688
 bwm-fast-lowpower,wire_length_um,515295
 bwm-fast-lowpower-ready,bench_cycles,7315
 bwm-fast-lowpower-ready,bench_records_per_cycle,8
-bwm-fast-lowpower-ready,cell_area_um2,10779.6
+bwm-fast-lowpower-ready,cell_area_um2,10779.3
 bwm-fast-lowpower-ready,core_area_um2,25110.4
 bwm-fast-lowpower-ready,die_area_um2,26087.8
-bwm-fast-lowpower-ready,excepted_endpoints,288
+bwm-fast-lowpower-ready,excepted_endpoints,284
 bwm-fast-lowpower-ready,exceptions,12
-bwm-fast-lowpower-ready,hold_slack_ns,0.001563
+bwm-fast-lowpower-ready,hold_slack_ns,0.001514
 bwm-fast-lowpower-ready,max_delays_ns,0.8333
 bwm-fast-lowpower-ready,period_ns,0.8333
-bwm-fast-lowpower-ready,power_mw,56.5786
-bwm-fast-lowpower-ready,setup_slack_ns,0.022602
-bwm-fast-lowpower-ready,synth_cells,59002
-bwm-fast-lowpower-ready,timed_endpoints,51692
-bwm-fast-lowpower-ready,wire_length_um,515544
+bwm-fast-lowpower-ready,power_mw,56.5769
+bwm-fast-lowpower-ready,setup_slack_ns,0
+bwm-fast-lowpower-ready,synth_cells,59220
+bwm-fast-lowpower-ready,timed_endpoints,51690
+bwm-fast-lowpower-ready,wire_length_um,515363
 bwm-fast-narrow,bench_cycles,7315
 bwm-fast-narrow,bench_records_per_cycle,8
 bwm-fast-narrow,cell_area_um2,10594.7
@@ -121,19 +121,19 @@ bwm-fast-narrow-lowpower,timed_endpoints,51684
 bwm-fast-narrow-lowpower,wire_length_um,515468
 bwm-fast-narrow-lowpower-ready,bench_cycles,7315
 bwm-fast-narrow-lowpower-ready,bench_records_per_cycle,8
-bwm-fast-narrow-lowpower-ready,cell_area_um2,10780.9
+bwm-fast-narrow-lowpower-ready,cell_area_um2,10780.7
 bwm-fast-narrow-lowpower-ready,core_area_um2,23283.1
 bwm-fast-narrow-lowpower-ready,die_area_um2,24225.3
-bwm-fast-narrow-lowpower-ready,excepted_endpoints,288
+bwm-fast-narrow-lowpower-ready,excepted_endpoints,284
 bwm-fast-narrow-lowpower-ready,exceptions,12
-bwm-fast-narrow-lowpower-ready,hold_slack_ns,0.004536
+bwm-fast-narrow-lowpower-ready,hold_slack_ns,0.003975
 bwm-fast-narrow-lowpower-ready,max_delays_ns,0.8333
 bwm-fast-narrow-lowpower-ready,period_ns,0.8333
-bwm-fast-narrow-lowpower-ready,power_mw,56.2466
-bwm-fast-narrow-lowpower-ready,setup_slack_ns,0.03299
-bwm-fast-narrow-lowpower-ready,synth_cells,59002
-bwm-fast-narrow-lowpower-ready,timed_endpoints,51688
-bwm-fast-narrow-lowpower-ready,wire_length_um,515665
+bwm-fast-narrow-lowpower-ready,power_mw,56.2465
+bwm-fast-narrow-lowpower-ready,setup_slack_ns,0
+bwm-fast-narrow-lowpower-ready,synth_cells,59220
+bwm-fast-narrow-lowpower-ready,timed_endpoints,51686
+bwm-fast-narrow-lowpower-ready,wire_length_um,515516
 bwm-fast-narrow-metal,bench_cycles,7315
 bwm-fast-narrow-metal,bench_records_per_cycle,8
 bwm-fast-narrow-metal,cell_area_um2,10738.7
@@ -196,16 +196,16 @@ bwm-narrow-eco,timed_endpoints,51140
 bwm-narrow-eco,wire_length_um,473875
 bwm-narrow-ready,bench_cycles,7287
 bwm-narrow-ready,bench_records_per_cycle,8
-bwm-narrow-ready,cell_area_um2,10577.9
+bwm-narrow-ready,cell_area_um2,10577.7
 bwm-narrow-ready,core_area_um2,23283.1
 bwm-narrow-ready,die_area_um2,24225.3
-bwm-narrow-ready,excepted_endpoints,288
+bwm-narrow-ready,excepted_endpoints,284
 bwm-narrow-ready,exceptions,12
-bwm-narrow-ready,hold_slack_ns,0.003479
+bwm-narrow-ready,hold_slack_ns,0.00344
 bwm-narrow-ready,max_delays_ns,0.9434
 bwm-narrow-ready,period_ns,0.9434
-bwm-narrow-ready,power_mw,99.3007
-bwm-narrow-ready,setup_slack_ns,0.045736
-bwm-narrow-ready,synth_cells,58169
-bwm-narrow-ready,timed_endpoints,51144
-bwm-narrow-ready,wire_length_um,474098
+bwm-narrow-ready,power_mw,99.3003
+bwm-narrow-ready,setup_slack_ns,0
+bwm-narrow-ready,synth_cells,58622
+bwm-narrow-ready,timed_endpoints,51142
+bwm-narrow-ready,wire_length_um,473967
