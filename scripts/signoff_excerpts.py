@@ -44,6 +44,15 @@ def worst(found, source):
     return min(found, key=lambda path: path[0])
 
 
+def ends_at_latch(lines):
+    """Tell whether a path's endpoint is a level-sensitive latch, from the line under its Endpoint."""
+    for number, line in enumerate(lines):
+        if line.startswith("Endpoint:"):
+            following = lines[number + 1] if number + 1 < len(lines) else ""
+            return "level-sensitive latch" in following
+    raise Missing("path without an Endpoint line")
+
+
 def endpoint_name(lines, label):
     """Give the pin or port name that a Startpoint or Endpoint line names."""
     line = next((item for item in lines if item.startswith(label + ":")), "")
@@ -113,6 +122,27 @@ def main():
             title = f"Worst {check} path, {mode} mode, {corner} corner, group {group}"
             excerpts[suffix] = (title, script, lines)
             print(f"signoff_excerpts: {suffix}: group {group}, slack {slack:.4f} ns")
+
+        # A latch that borrows shows zero setup slack at its D pin, which hides the margin of the paths into
+        # edge-triggered registers, memories and ports: give the worst of those, and the worst path of each group
+        summary = []
+        for mode in ("func", "shift"):
+            relative = f"timing/{mode}/SS/setup.rpt"
+            found = paths(run / relative)
+            summary += ["", f"{relative}: worst listed path of each group"]
+            for group in sorted({path[1] for path in found}):
+                slack, _, lines = worst([path for path in found if path[1] == group], relative)
+                kind = "latch" if ends_at_latch(lines) else "edge"
+                summary.append(f"  {group:12} {slack:9.4f} ns  {kind:5}  {endpoint_name(lines, 'Startpoint')} -> "
+                               f"{endpoint_name(lines, 'Endpoint')}")
+            edge = [path for path in found if not ends_at_latch(path[2])]
+            slack, group, lines = worst(edge, f"{relative}, paths not ending at a latch")
+            summary.append(f"  worst path not ending at a latch: {slack:.4f} ns, group {group}")
+            if mode == "func":
+                title = "Worst setup path not ending at a latch, func mode, slow corner, group " + group
+                excerpts["func_SS_setup_edge"] = (title, script, lines)
+                print(f"signoff_excerpts: func_SS_setup_edge: group {group}, slack {slack:.4f} ns")
+        excerpts["setup_groups"] = ("Worst setup path of each group, slow corner", script, summary[1:])
 
         # Tap and over-limit port paths
         port_report = Path(args.port_paths)
