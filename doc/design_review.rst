@@ -780,40 +780,51 @@ ready repair of release 2.6).
        cleared, against the requirement that no port accepts a transfer while
        the logic behind it is in reset. The AXI reset had the same pattern.
      - major
-     - A ``clk_axi`` register samples ``reset_core_n_i`` at every edge. The
-       three readies are gated with it and with the synchronized AXI reset,
-       and a transfer whose ready was withdrawn ends with no response.
+     - The three readies are gated with the synchronized AXI reset and with
+       the synchronized core reset, which a latch holds while ``clk_axi`` is
+       low. A core reset that the synchronizer takes at a ``clk_axi`` edge e
+       withdraws the readies at e, and the core registers clear at e+1. A
+       transfer whose ready was withdrawn ends with no response.
      - the locked testbench's ``reset_core`` run, which fails on the
        unrepaired slave (``make ready-bench-unrepaired``) and passes on the
        repaired one
    * - AC2
-     - Gating the readies with the synchronized core reset gives a path from
-       ``clk_core`` to the AXI outputs of one core period less the 850 ps
-       output delay: 45 ps at 943.4 ps after uncertainty and pin skew, and
-       less than nothing at 833.3 ps.
+     - Gating the readies with the synchronized core reset alone gives a path
+       from ``clk_core`` to the AXI outputs of one core period less the
+       850 ps output delay: 45 ps at 943.4 ps after uncertainty and pin skew,
+       and less than nothing at 833.3 ps.
      - major
-     - The gate takes the ``clk_axi`` sample instead, which leaves a whole
-       ``clk_axi`` period, and the raw pin keeps its one-period bound into
-       the sample.
-     - the setup slack of the new paths in each layout
+     - The latch is open while ``clk_axi`` is high, so a reset taken at the
+       core edge between two ``clk_axi`` edges reaches the readies at the
+       next ``clk_axi`` edge. Every path into a ready output then starts at a
+       ``clk_axi`` edge and has a whole ``clk_axi`` period less the output
+       delay. The latch's hold check at its closing edge carries the 20 ps
+       pin skew.
+     - the setup slack through the latch to the ready outputs and the hold
+       slack at its D pin in each layout, with no timing exception
    * - AC3
-     - When the synchronized core reset is asserted at a ``clk_axi`` edge, a
-       ready raised one ``clk_axi`` cycle earlier still completes its
-       handshake at that edge, the edge at which the core registers clear.
-       Withdrawing it would take the ready down at the core edge between,
-       with the timing of AC2.
+     - When the synchronizer takes the core reset at the core edge e between
+       two ``clk_axi`` edges, a ready raised at edge e-1 still completes its
+       handshake at edge e+1, the edge at which the core registers clear.
+       Withdrawing it would take the ready down at edge e, with the timing
+       of AC2.
      - minor
-     - The transfer is answered with SLVERR, and doc/interface.rst, section
-       Resets, states the edge.
+     - The readies fall at edge e+1, and no handshake completes after it.
+       The transfer is answered with SLVERR, and doc/interface.rst, section
+       Resets, states the edges.
      - the testbench's ``reset_core`` sweep, whose ready check starts one
        ``clk_axi`` edge later in this case
    * - AC4
-     - The new register samples the asynchronous pin in a single stage and
-       feeds the ready gates directly. A second stage would withdraw the
-       ready one ``clk_axi`` cycle late.
-     - minor
-     - The sample has the rest of its ``clk_axi`` cycle to settle before any
-       register or the master uses it, as the two synchronizer stages that
-       the pin clears directly do. Sign-off's crossing check takes it under
-       the raw resets' entry.
-     - sign-off's crossings check; the testbench has no metastability
+     - A second register that samples ``reset_core_n_i`` for the ready gates,
+       beside the core synchronizer, can take a fall one ``clk_axi`` edge
+       after the synchronizer does: with ``clk_axi_i`` up to 20 ps ahead of
+       ``clk_core_i`` and the fall between the two rises, or in a layout where
+       the two registers' clocks and reset wires differ by 53 to 144 ps. The
+       handshake then completes after the core registers clear.
+     - major
+     - The readies take the synchronizer's own output through the latch, so
+       the pin has one sample, and the readies fall no later than the core
+       registers clear, in either order of the clock pins. The latch copies
+       a register, not the pin.
+     - the locked testbench's ``reset_core`` phases between the clock pins,
+       with ``clk_axi_i`` 5 to 20 ps ahead, on the RTL and on every netlist

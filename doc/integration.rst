@@ -10,7 +10,7 @@ and the registers are given in the interface page (doc/interface.rst), and
 the floorplan in the specification (doc/specification.rst, section
 Floorplan).
 
-Release 2.6 delivers four layouts, a base and a narrow revision at each of
+Release 2.7 delivers four layouts, a base and a narrow revision at each of
 the two core clocks (section Hand-off views). The base revision has the
 full outline. The narrow revision has the same height and its east edge
 moved in, to a width of the base width x 51/55. Its north, south and west
@@ -51,6 +51,9 @@ reset low for at least its minimum length.
      - clears configuration, counts, record pointers and interrupt status.
        While the core is in reset the AXI slave raises no ready and no OKAY
        response, and a transfer that the reset interrupts ends with SLVERR.
+       If the pin falls before core edge e, the core registers clear at
+       edge e+1 and the readies fall at edge e, or at edge e+1 when e lies
+       between two ``clk_axi`` edges.
    * - ``reset_axi_n_i``
      - 8 ``clk_axi`` cycles
      - clears the AXI4-Lite slave and ``irq_o``. Configuration and counts
@@ -134,8 +137,8 @@ Four layouts can be placed in a quadrant. Each is handed off with the text
 views in a folder of ``views/``, which the repository holds and sign-off's
 rebuilt check compares with the views built from the layout, and with its
 netlist, GDS and parasitics, which the repository names only by their
-digests in that folder. Release 2.6 issued these views for the four
-repaired layouts (section Release 2.6), each in ``views/<layout>/``. The
+digests in that folder. Release 2.7 issued these views for the four
+repaired layouts (section Release 2.7), each in ``views/<layout>/``. The
 views of the layouts that they replace stay in ``views/`` under their old
 names, and ``make views-earlier`` rebuilds them.
 
@@ -149,22 +152,22 @@ names, and ``make views-earlier`` rebuilds them.
      - Outline
      - Replaces
    * - ``bwm-base-ready``
-     - 2.6, 1.1 base
+     - 2.7, 1.1 base
      - 943.4 ps
      - base
      - ``bwm-base-eco`` (1.1 base)
    * - ``bwm-narrow-ready``
-     - 2.6, 1.1 narrow
+     - 2.7, 1.1 narrow
      - 943.4 ps
      - narrow
      - ``bwm-narrow-eco`` (1.1 narrow)
    * - ``bwm-fast-lowpower-ready``
-     - 2.6, 2.4
+     - 2.7, 2.4
      - 833.3 ps
      - base
      - ``bwm-fast-lowpower`` (2.4)
    * - ``bwm-fast-narrow-lowpower-ready``
-     - 2.6, 2.3
+     - 2.7, 2.3
      - 833.3 ps
      - narrow
      - ``bwm-fast-narrow-lowpower`` (2.3)
@@ -321,7 +324,7 @@ Apply exactly this to each model, and nothing more:
   it, setup was 26 to 31 ps and hold 6 to 11 ps optimistic.
 
 The figures without derate and without uncertainty were measured on the
-views of release 2.5 and not again for release 2.6.
+views of release 2.5 and not again for releases 2.6 and 2.7.
 
 The insertion in the models carries no derate, so add the 5 % early and late
 yourself when you budget clock skew at the top level. Against the derated
@@ -434,43 +437,48 @@ bits and the three raw resets. On each of the four layouts, 13,718 of
    * - Layout
      - Mode
      - Worst optimism of the model
-     - Worst pessimism of the model
+     - Worst pessimism of the model, other than the noted readies
    * - ``bwm-base-ready``
      - func
-     - 3.1 ps, ``s_axi_wdata_i[9]`` setup (slow)
-     - 2.4 ps, ``s_axi_rdata_o[20]`` setup (fast)
-   * - ``bwm-base-ready``
-     - shift
      - 3.1 ps, ``s_axi_wdata_i[12]`` setup (slow)
-     - 2.4 ps, ``s_axi_rdata_o[20]`` setup (fast)
+     - 2.4 ps, ``s_axi_rdata_o[18]`` setup (fast)
+   * - ``bwm-base-ready``
+     - shift
+     - 3.1 ps, ``s_axi_wdata_i[25]`` setup (slow)
+     - 2.4 ps, ``s_axi_rdata_o[18]`` setup (fast)
    * - ``bwm-narrow-ready``
      - func
-     - 2.6 ps, ``s_axi_wdata_i[14]`` setup (slow)
-     - 2.2 ps, ``s_axi_wready_o`` setup (fast)
+     - 2.6 ps, ``s_axi_awaddr_i[7]`` setup (slow)
+     - 2.2 ps, ``s_axi_rdata_o[12]`` setup (fast)
    * - ``bwm-narrow-ready``
      - shift
-     - 2.6 ps, ``s_axi_wdata_i[14]`` setup (slow)
-     - 2.2 ps, ``s_axi_wready_o`` setup (fast)
+     - 2.6 ps, ``s_axi_wdata_i[0]`` setup (slow)
+     - 2.2 ps, ``s_axi_rdata_o[12]`` clock-to-output (fast)
    * - ``bwm-fast-lowpower-ready``
      - func
-     - 3.2 ps, ``s_axi_wdata_i[19]`` setup (slow)
-     - 2.6 ps, ``s_axi_awready_o`` setup (fast)
+     - 3.2 ps, ``s_axi_wdata_i[12]`` setup (slow)
+     - 2.4 ps, ``s_axi_rdata_o[24]`` setup (fast)
    * - ``bwm-fast-lowpower-ready``
      - shift
-     - 3.2 ps, ``s_axi_wdata_i[19]`` setup (slow)
-     - 2.6 ps, ``s_axi_awready_o`` setup (fast)
+     - 3.2 ps, ``s_axi_wdata_i[12]`` setup (slow)
+     - 2.4 ps, ``s_axi_rdata_o[24]`` setup (fast)
    * - ``bwm-fast-narrow-lowpower-ready``
      - func
-     - 3.1 ps, ``s_axi_wdata_i[13]`` setup (slow)
-     - 2.3 ps, ``s_axi_arready_o`` setup (fast)
+     - 3.1 ps, ``s_axi_wdata_i[5]`` setup (slow)
+     - 2.2 ps, ``s_axi_bresp_o[1]`` setup (fast)
    * - ``bwm-fast-narrow-lowpower-ready``
      - shift
-     - 3.1 ps, ``s_axi_wdata_i[7]`` setup (slow)
-     - 2.3 ps, ``s_axi_arready_o`` setup (fast)
+     - 3.1 ps, ``s_axi_wdata_i[5]`` setup (slow)
+     - 2.2 ps, ``s_axi_bresp_o[1]`` clock-to-output (fast)
 
-The pin capacitances agree to 0.001 fF. No port needed a note for
-pessimism. The same target times the flat block with each stand-alone SDC
-and with the constraints as sign-off reads them, and requires equal slack at
+The table comes from ``make handoff-check`` in the release run of ``make
+signoff`` at 774a2cf. The pin capacitances agree to 0.001 fF. The three
+ready outputs carry a note for pessimism: their latest path runs from
+``clk_core`` through the ready latch while it is open, which the model
+folds into an arc from ``clk_axi_i``. That arc reads them up to 9.0, 8.9,
+9.7 and 5.6 ps later than the flat block on the four layouts, in the
+table's order. The same target times the flat block with each stand-alone
+SDC and with the constraints as sign-off reads them, and requires equal slack at
 every port (762 of 762 in each mode and corner), and it compares each
 abstract with its final DEF (7 of 7 rules on every layout). ``make
 handoff-check-bad`` feeds each check inputs on which it must fail: a model
@@ -485,10 +493,8 @@ The models cannot show the following, so the top level must time them:
 - the arrival of the clock pins, with ``clk_core_i`` and ``clk_axi_i``
   within 20 ps of each other at every corner (section Clock pin arrival);
 - the transition at every input, against the characterised one;
-- the one-period bound from each raw reset pin into its synchronizer, and
-  from ``reset_core_n_i`` into ``u_axi.core_reset_seen_q``, the ``clk_axi``
-  register of the repaired layouts that samples it, as ``set_max_delay
-  -ignore_clock_latency`` with no hold check.
+- the one-period bound from each raw reset pin into its synchronizer, as
+  ``set_max_delay -ignore_clock_latency`` with no hold check.
 
 Clock pin arrival
 ~~~~~~~~~~~~~~~~~
@@ -950,29 +956,33 @@ mean at the slow corner (2.3: 52 to 78 ps). The gates of bank 6 and the
 stamp memory hang one level below the root buffer, so those two clock
 earliest. Five hold buffers end on chains to memory inputs (2.3: 16).
 
-Release 2.6
+Release 2.7
 -----------
 
-Release 2.6 repairs the AXI slave in the four layouts that a quadrant can
-take, by a functional ECO on each routed layout (doc/design_review.rst,
-rows AC1 to AC4). Each repaired layout keeps the outline, the clocks, the
-port budgets and every pin, shape for shape, of the layout that it
-replaces, and its function apart from the repair. ``BLOCK_ID`` is
-unchanged. You can therefore place it where the replaced layout stands and
-keep your wiring and your driver.
+Release 2.7 repairs the AXI slave in the four layouts that a quadrant can
+take, by a functional ECO on each routed layout of releases 1.1, 2.4 and 2.3
+(doc/design_review.rst, rows AC1 to AC4). It replaces the layouts of release
+2.6. Each repaired layout keeps the outline, the clocks, the port budgets and
+every pin, shape for shape, of the layout that it replaces, and its function
+apart from the repair. ``BLOCK_ID`` is unchanged. You can therefore place it
+where the replaced layout stands and keep your wiring and your driver.
 
-What changes for you is the readies in a core reset. The slave now samples
-``reset_core_n_i`` at every ``clk_axi`` edge and gates its readies with that
-sample, so a ready raised at the edge that first samples the pin low is
-withdrawn at once. The transfer that it offered is neither accepted nor
-answered. The master keeps it valid, and the slave accepts it after the
-core logic leaves reset (doc/interface.rst, section Resets).
+What changes for you is the readies in a core reset. The slave gates them
+with the synchronized core reset, held in a latch that is open while
+``clk_axi_i`` is high. If ``reset_core_n_i`` falls before core edge e, the
+core registers clear at edge e+1. When edge e is a ``clk_axi`` edge, the
+readies fall at edge e, so a ready raised at that edge is withdrawn at once.
+The transfer that it offered is neither accepted nor answered, the master
+keeps it valid, and the slave accepts it after the core logic leaves reset.
+When edge e lies between two ``clk_axi`` edges, the readies fall at edge e+1,
+and a handshake at that edge is answered with SLVERR (doc/interface.rst,
+section Resets). This holds in either order of the two clock pins.
 
-The sample is one new ``clk_axi`` register, ``u_axi.core_reset_seen_q``,
-which each layout carries with nine gates and one repair buffer. No cell of
-the replaced layout moved. The raw reset's one-period bound now also ends
-at this register, and the top level must keep it (section What the top
-level checks itself).
+The gate is one new latch, ``u_axi.u_core_reset_latch`` (``DHLx1_ASAP7_75t_L``)
+on the ``clk_axi`` tree, which each layout carries with nine gates. No cell of
+the replaced layout moved. The raw reset is sampled only by its
+synchronizer, and no timing exception was added for the latch. The models
+give the three readies arcs from ``clk_axi_i`` alone.
 
 In the table, ``<v>`` is ``base``, ``narrow``, ``fast-lowpower`` or
 ``fast-narrow-lowpower``.
@@ -1004,13 +1014,16 @@ In the table, ``<v>`` is ``base``, ``narrow``, ``fast-lowpower`` or
      - the same sign-off targets
 
 The figures below come from the sign-off runs of the four layouts in the
-release run of ``make signoff`` at fe5da49 (slow-corner setup, fast-corner
+release run of ``make signoff`` at 774a2cf (slow-corner setup, fast-corner
 hold, power at the typical corner on the workload run;
-runs/26_axi_ready_repair.rst). The slacks differ from those of the replaced
-layouts by 2.4 ps at most. At the requirements' 613 ps outside the block,
-rather than 65 % of the period, the 2.4 tap inputs would miss by 48.8 ps
-and its over-limit outputs keep +34.1 ps, and the 2.3 tap inputs would miss
-by 11.7 ps and its over-limit outputs by 1.9 ps.
+runs/27_axi_ready_latch.rst). The core reset borrows through the ready
+latch, which the timer reports with 0.0 ps of setup slack at its D pin; the
+setup row gives the worst path that does not end at the latch. Every
+output, the readies among them, keeps at least the over-limit outputs'
+slack. At the requirements' 613 ps outside the block, rather than 65 % of
+the period, the 2.4 tap inputs would miss by 48.8 ps and its over-limit
+outputs keep +34.0 ps, and the 2.3 tap inputs would miss by 11.2 ps and
+its over-limit outputs by 1.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1021,46 +1034,46 @@ by 11.7 ps and its over-limit outputs by 1.9 ps.
      - 1.1 narrow
      - 2.4
      - 2.3
-   * - setup, worst path
+   * - setup, worst path not ending at the ready latch
      - +28.2 ps
      - +45.7 ps
      - +22.6 ps
-     - +32.8 ps
+     - +33.0 ps
    * - hold, worst path
      - +5.5 ps
-     - +3.5 ps
-     - +1.6 ps
-     - +4.5 ps
+     - +3.4 ps
+     - +1.5 ps
+     - +4.0 ps
    * - tap input slack (65 % of the period outside)
      - +40.5 ps
      - +45.7 ps
      - +22.6 ps
-     - +59.7 ps
+     - +60.2 ps
    * - over-limit output slack (65 % of the period outside)
      - +142.8 ps
      - +136.2 ps
-     - +105.5 ps
-     - +69.5 ps
+     - +105.4 ps
+     - +70.2 ps
    * - port skew
      - 6.2 ps
-     - 8.3 ps
-     - 15.8 ps
-     - 12.2 ps
+     - 8.4 ps
+     - 15.6 ps
+     - 12.3 ps
    * - power, whole workload run
      - 98.0 mW
      - 99.3 mW
      - 56.6 mW
      - 56.2 mW
-   * - utilisation
+   * - utilisation (sign-off's placement check)
      - 55.5 %
      - 59.9 %
      - 56.4 %
      - 60.8 %
    * - placed cells
-     - 68,928
-     - 68,164
-     - 70,296
-     - 70,247
+     - 68,927
+     - 68,163
+     - 70,295
+     - 70,246
 
 Estimates
 ---------

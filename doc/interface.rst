@@ -587,21 +587,27 @@ While the core logic is in reset the slave raises no OKAY response. A
 response that is already valid when the core reset arrives is held until
 the master takes it.
 
-The slave samples ``reset_core_n_i`` at every ``clk_axi`` edge and gates its
-ready outputs with that sample. A ready raised at the ``clk_axi`` edge that
-first samples ``reset_core_n_i`` low is therefore withdrawn at once, and the
-transfer that it offered is neither accepted nor answered. The master keeps
-that transfer valid, and the slave accepts it after the core logic leaves
+If ``reset_core_n_i`` falls before core edge e, the synchronized core reset
+is asserted at edge e+1, where the core registers clear. The slave gates its
+ready outputs with the same synchronized reset, held in a latch that is open
+while ``clk_axi_i`` is high, so the readies follow the one sample of the pin
+that the core takes, in either order of the two clock pins:
+
+* When edge e is a ``clk_axi`` edge, the readies fall at edge e, and no
+  handshake completes after edge e. A ready raised at edge e is withdrawn at
+  once, and the transfer that it offered is neither accepted nor answered.
+  The master keeps that transfer valid, and the slave accepts it after the
+  core logic leaves reset.
+* When edge e lies between two ``clk_axi`` edges, the readies fall at edge
+  e+1, the ``clk_axi`` edge at which the core registers clear. A ready raised
+  at edge e-1 can still complete its handshake at edge e+1, and the reset
+  interrupts that transfer.
+
+No address, write data or read address handshake therefore completes after
+edge e+1. A transfer that the reset interrupts is answered with SLVERR and
+RDATA 0 at the first ``clk_axi`` edge that samples the synchronized core
 reset. While the synchronized core reset is asserted the slave raises no
 ready.
-
-If ``reset_core_n_i`` falls before core edge e, the synchronized core reset
-is asserted at edge e+1, and no address or write data handshake completes
-after that edge. When edge e+1 is a ``clk_axi`` edge, a ready raised at the
-``clk_axi`` edge before it can still complete its handshake at edge e+1,
-and the reset interrupts that transfer. A transfer that the reset
-interrupts is answered with SLVERR and RDATA 0 at the first ``clk_axi``
-edge that samples the synchronized core reset.
 
 An AXI reset takes the ready outputs low from the first ``clk_axi`` edge
 that samples ``reset_axi_n_i`` low, and every AXI output is 0 from the next

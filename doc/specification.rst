@@ -398,10 +398,14 @@ no pipeline needs to be flushed.
 Because the two clocks of the AXI crossing are synchronous, the crossing
 needs no synchronizer, and either domain's synchronized reset clears its
 request and return path. The AXI slave gates its registered ready outputs
-with a ``clk_axi`` register that samples ``reset_core_n_i`` at every edge,
-and with the synchronized AXI reset. A ready is therefore withdrawn at the
-first ``clk_axi`` edge that samples either reset pin low. The interface
-page, section Resets, gives the outcome at the ports.
+with the synchronized AXI reset and with the synchronized core reset, which
+a latch holds while ``clk_axi`` is low. A core reset asserted at a ``clk_axi``
+edge withdraws the readies at once, and one asserted at the core edge
+between reaches them at the next ``clk_axi`` edge. The readies and the core
+registers thus follow one sample of ``reset_core_n_i``, and every path into
+a ready output starts at a ``clk_axi`` edge, with a whole ``clk_axi`` period
+less the output delay. The interface page, section Resets, gives the
+outcome at the ports.
 
 Constraints
 -----------
@@ -419,8 +423,7 @@ registers, with an ideal clock before the tree and a reference pin after it.
 The budgets themselves are in the table under Budgets.
 
 The crossings from ``clk_sys`` into ``clk_core`` and from the three raw
-reset pins into their synchronizers (and from ``reset_core_n_i`` into the AXI
-slave's ``clk_axi`` sample of it) carry ``set_max_delay
+reset pins into their synchronizers carry ``set_max_delay
 -ignore_clock_latency`` with ``set_false_path -hold``. No clock groups and
 no false path covering a whole clock are used, so each crossing keeps a
 bounded delay. ``scan_en_i`` is held at 0 by case analysis in the functional
@@ -1741,19 +1744,21 @@ needs reads that fall inside the writer's burst, and it fails, rather than
 passing, when the slave's latency no longer lets them.
 
 The bench drives ``clk_core_i`` and ``clk_axi_i`` with coincident edges,
-so the 20 ps allowance between the two clock pins is checked by timing
-alone, and the two-sample agreement of the timestamp is checked only as far
-as a simulation without metastability can show it.
+except that the ``reset_core`` run raises ``clk_axi_i`` 5 to 20 ps ahead at
+one edge and drops ``reset_core_n_i`` between the two rises. Elsewhere the
+20 ps allowance between the two clock pins is checked by timing alone, and
+the two-sample agreement of the timestamp is checked only as far as a
+simulation without metastability can show it.
 
-The AXI slave samples ``reset_core_n_i`` in one ``clk_axi`` register, which
-feeds the ready gates directly. The sample settles for the rest of its
-``clk_axi`` cycle before it is used, as the two synchronizer stages that the
-pin clears directly do, and no simulation shows a late settling. When the
-synchronized core reset is asserted at a ``clk_axi`` edge, a ready raised
-one ``clk_axi`` cycle earlier still completes its handshake at that edge, at
-which the core registers clear, and the transfer is answered with SLVERR.
-The bench's ready check starts one ``clk_axi`` edge after that edge, so it
-does not see this case.
+When the synchronized core reset is asserted at the core edge between two
+``clk_axi`` edges, a ready raised one ``clk_axi`` cycle earlier still
+completes its handshake at the next ``clk_axi`` edge, at which the core
+registers clear, and the transfer is answered with SLVERR. The bench's
+ready check starts one ``clk_axi`` edge after that edge, so it does not see
+this case. The ready gate's latch is the kit cell in the RTL, so that every
+simulator gives a flip-flop on its opening edge the old value, as the
+netlist does. Synthesis warns that an RTL simulation may show either value
+there.
 
 The speed grade's bench is the locked release 1.1 bench at 833.3 ps. Its
 tightest paths are the tap inputs into the capture clock gates and the tap
