@@ -4,8 +4,57 @@ Release notes
 Every release of Loiblpass-BWM is one commit, signed off by a single
 ``make signoff`` from a clean checkout with an empty build folder and the
 thread counts that the Makefile pins. The sign-off figures of releases 1.0
-to 2.1, and of 2.2 to 2.4, are gathered in the last two sections. The
-README holds those of release 2.6.
+to 2.1, of 2.2 to 2.4 and of 2.6 are gathered in the last three sections.
+The README holds those of release 2.7.
+
+Release 2.7
+-----------
+
+Release 2.7 repairs the AXI slave again in the four layouts that a quadrant
+can take, by a functional ECO on the same routed layouts as release 2.6: 1.1
+base (``bwm-base-ready``) and 1.1 narrow (``bwm-narrow-ready``) at 943.4 ps,
+2.4 (``bwm-fast-lowpower-ready``) and 2.3
+(``bwm-fast-narrow-lowpower-ready``) at 833.3 ps. Each replaces the 2.6
+layout of the same name and keeps its pins shape for shape. ``BLOCK_ID`` is
+unchanged.
+
+* The 2.6 slave sampled ``reset_core_n_i`` a second time, in a ``clk_axi``
+  register, beside the core synchronizer. With ``clk_axi_i`` ahead of
+  ``clk_core_i`` and the fall between the two rises, or in the layouts
+  without any skew, the two could take the fall one ``clk_axi`` edge apart,
+  and a handshake then completed after the core registers had cleared. The
+  readies now follow the synchronized core reset through a latch that is
+  open while ``clk_axi_i`` is high (doc/interface.rst, section Resets;
+  review rows AC1 to AC4).
+* ``eco/ready_latch.patch`` holds the RTL change, and ``eco/ready_latch.tcl``
+  puts one latch and nine gates into each routed layout, with no repair
+  cell. No start cell moves. Release 2.6's ``eco/ready_reset.patch`` and
+  ``eco/ready_reset.tcl`` stay in the tree, outside the build, and run at
+  fe5da49.
+* The locked testbench's ``reset_core`` run now raises ``clk_axi_i`` up to
+  20 ps ahead of ``clk_core_i`` at one edge. The 2.6 RTL fails it, as do
+  the functions of every earlier release.
+* The timer reports the latch, through which the core reset borrows, with a
+  setup slack of 0, so the worst setup slack of every layout now reads
+  0.0 ps. The worst paths that do not end at the latch keep +28.2, +45.7,
+  +22.6 and +33.0 ps on 1.1 base, 1.1 narrow, 2.4 and 2.3, within 0.2 ps
+  of release 2.6. The models read the three readies up to 9.7 ps later
+  than the flat block, which ``handoff/model_notes.csv`` names.
+* On 2.4 and 2.3 the ECO's router again moved the wires of untouched nets,
+  37 and 49, with 10 and 13 clock tree nets among them. The worst clock
+  tree pin of 2.3 is 61.5 ps, as in release 2.3 (63.1 ps in release 2.6).
+
+Release 2.7 is commit 774a2cf. ``make signoff`` at 774a2cf ran from a clean
+checkout in 3 hours 35 minutes (runs/27_axi_ready_latch.rst, section Release
+run). It rebuilt the eight earlier layouts and the four of release 2.7 byte
+for byte, and signed off the four with the release bars::
+
+   SIGNOFF PASS bwm-fast-lowpower-ready: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS bwm-base-ready: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS bwm-narrow-ready: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS bwm-fast-narrow-lowpower-ready: 31 passed; not applicable: antenna, levels, faults
+
+The README holds the figures of release 2.7.
 
 Release 2.6
 -----------
@@ -42,7 +91,7 @@ whose pins it keeps shape for shape. ``BLOCK_ID`` is unchanged.
   that the ECO does not touch, 12 clock tree nets among them on each, with
   the core clock's first levels. The worst clock tree pin of 2.3 rose from
   61.5 to 63.1 ps (limit 75 ps); the other figures moved by 2.4 ps at most
-  (README, section Targets and results).
+  (section Figures of release 2.6).
 
 Release 2.6 is commit fe5da49 (tag v2.6). ``make signoff`` at fe5da49 ran
 from a clean checkout, rebuilt the eight earlier layouts and the four
@@ -57,7 +106,7 @@ faults
    SIGNOFF PASS bwm-narrow-ready: 31 passed; not applicable: antenna, levels, faults
    SIGNOFF PASS bwm-fast-narrow-lowpower-ready: 31 passed; not applicable: antenna, levels, faults
 
-The README holds its figures.
+Its figures are in section Figures of release 2.6.
 
 Release 2.5
 -----------
@@ -446,3 +495,34 @@ typical views and are estimates.
    "clock tree slew, worst pin, slow corner", "75 ps on every clock tree pin", "53.7 ps", "53.7 ps", "61.5 ps", "55.9 ps"
    "clock pin slew at the registers, typical corner", "60 ps", "35.2 ps", "34.6 ps", "37.1 ps", "40.0 ps"
    "scan chains", "16, lengths within 5 %", "774 to 776", "774 to 776", "779 to 781", "779 to 782"
+
+Figures of release 2.6
+----------------------
+
+The four layouts of release 2.6, which release 2.7 replaces, from the
+release run of ``make signoff`` at fe5da49 (runs/26_axi_ready_repair.rst,
+section Release run): the slacks, port skew, cells, power, IR drop and the
+clock pin slew at the registers from the sign-off command's reports, the
+utilization, SLVT share, clock tree slew and chains from the own checks, and
+the model rows from ``make handoff-check``. Power and IR drop rest on the
+memories' typical views and are estimates.
+
+.. csv-table::
+   :header: "Figure", "Target (limit)", "1.1 base", "1.1 narrow", "2.4 base", "2.3 narrow"
+   :widths: 18 22 15 15 15 15
+
+   "core clock period", "943.4 ps; 833.3 ps for the speed grade", "943.4 ps", "943.4 ps", "833.3 ps", "833.3 ps"
+   "setup slack, slow corner, both modes", "no violation, 28 ps uncertainty, 5 % OCV", "+28.2 ps", "+45.7 ps", "+22.6 ps", "+32.8 ps"
+   "hold slack, fast corner, both modes", "no violation, 8 ps uncertainty", "+5.5 ps", "+3.5 ps", "+1.6 ps", "+4.5 ps"
+   "tap input slack", "no violation with 65 % of the period outside the block", "+40.5 ps", "+45.7 ps", "+22.6 ps", "+59.7 ps"
+   "over-limit output slack", "no violation with 65 % of the period outside the block", "+142.8 ps", "+136.2 ps", "+105.5 ps", "+69.5 ps"
+   "port skew (port registers from the mean clock arrival)", "5 % of the period (47.2 ps, 41.7 ps)", "6.2 ps", "8.3 ps", "15.8 ps", "12.2 ps"
+   "utilization (scan netlist and macros)", "51 % base, 55 % narrow", "51.04 %", "55.05 %", "51.48 %, 52.06 % with spares (outline judged on the freeze netlist, 50.91 %)", "55.52 %"
+   "cells, final layout", "at most 100,000", "68,928", "68,164", "70,296 (1,220 spares)", "70,247 (1,195 spares)"
+   "SLVT share", "at most 25 %", "1.7 %", "1.1 %", "8.4 %", "7.9 %"
+   "power, workload run, typical corner", "estimate; 2.3 and 2.4: at most 75.0 mW", "98.0 mW", "99.3 mW", "56.6 mW", "56.2 mW"
+   "static IR drop, VDD and VSS", "3 % per rail", "0.98 %, 0.97 %", "0.85 %, 0.97 %", "0.37 %, 0.45 %", "0.31 %, 0.35 %"
+   "clock tree slew, worst pin", "75 ps on every clock tree pin", "57.9 ps", "56.1 ps", "55.9 ps", "63.1 ps"
+   "clock pin slew at the registers, typical corner", "60 ps", "31.0 ps", "33.3 ps", "40.0 ps", "37.1 ps"
+   "scan chains", "16, lengths within 5 %", "759 to 775", "762 to 780", "779 to 783", "779 to 782"
+   "timing model against flat, worst port", "within 5 ps each way", "3.1 ps optimistic, 2.4 ps pessimistic", "2.6 ps optimistic, 2.2 ps pessimistic", "3.2 ps optimistic, 2.6 ps pessimistic", "3.1 ps optimistic, 2.3 ps pessimistic"

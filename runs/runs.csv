@@ -55,3 +55,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 26_ready_eco,4ed4b01,ECO,,,,,0,,"release 2.6: the AXI ready repair by ECO on 1.1 base and narrow, 2.4 and 2.3: one register, nine gates and one repair buffer each, no start cell moved, router violations 0; flow setup +23.96, +42.08, +13.76 and +21.96 ps, hold +5.62, +3.89, +2.32 and +5.09 ps; final netlists equivalent to the repaired RTL; own checks pass; handoff-check 13,718 of 13,718 on each, worst 3.2 ps optimistic and 2.6 ps pessimistic"
 26_release_run_a2f231a,a2f231a,sign-off,,,,,,,"make signoff from a clean checkout: 12 of 12 layouts as digested, views rebuilt equal, handoff-check passed on all four; stopped after the grid check failed on 2.4 (filler supply pins on no net) and the electrical check on 1.1 base (ready ports driven by logic), both fixed in the ECO script"
 26_release_2_6,fe5da49,sign-off,,,,,,,"release 2.6: make signoff from a clean checkout in 3 h 56 min; 12 of 12 final DEFs byte-identical to their digests (eight earlier layouts, four repaired); SIGNOFF PASS with the release bars for 1.1 base and narrow, 2.3 (31 checks) and 2.4 (32, gating faults 5 of 5), each with rebuilt 20 of 20 and record 17 of 17; equivalence, own checks, floorplan, spare rule and pins against the replaced layouts pass on all four; handoff-check 13,718 of 13,718 each with all bad inputs failing; DRC draws and stand-ins pass on all four; CI 58 min at 98fe38e"
+27_ready_latch_eco,5a09d8c,ECO,,,,,0,,"release 2.7: the AXI ready latch by ECO on 1.1 base and narrow, 2.4 and 2.3: one latch (DHLx1) and nine gates each, no repair cell, no start cell moved, router violations 0; flow hold +5.61, +3.89, +2.32 and +4.51 ps; through the latch to the ready pins +477.1, +395.6, +279.8 and +219.4 ps setup (slow), latch D hold at its closing edge +98.6, +143.8, +113.0 and +144.9 ps (fast); on 2.4 and 2.3 the router also moved 37 and 49 untouched nets (10 and 13 clock nets); final netlists equivalent to the repaired RTL; handoff-check 13,718 of 13,718 on each with the three readies noted as up to 9.7 ps pessimistic"
+27_ready_latch_record,2535fa4,sign-off,,,,,,,"release 2.7: sign-off of 1.1 base with the release bars failed only the record check (setup slack 0 at the borrowing latch against 28.2 ps recorded, 284 excepted endpoints against 288); the figures of the four layouts were then recorded again with --record --only at fc81a93, committed in 774a2cf"
+27_release_2_7,774a2cf,sign-off,,,,,,,"release 2.7: make signoff from a clean checkout in 3 h 35 min, exit 0; 12 of 12 final DEFs byte-identical to their digests (eight earlier layouts, four with the ready latch); SIGNOFF PASS with the release bars for 1.1 base and narrow, 2.3 (31 checks) and 2.4 (32, gating faults 5 of 5), each with rebuilt 20 of 20 and record 17 of 17; worst setup not ending at the latch +28.2, +45.7, +22.6 and +33.0 ps, hold +5.5, +3.4, +1.5 and +4.0 ps; equivalence, own checks, floorplan, spare rule and pins against the replaced layouts pass on all four; handoff-check 13,718 of 13,718 each with all bad inputs failing; DRC draws and stand-ins pass on all four; CI 51 min at ee50243"
