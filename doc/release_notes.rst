@@ -44,9 +44,9 @@ unchanged.
   37 and 49, with 10 and 13 clock tree nets among them. The worst clock
   tree pin of 2.3 is 61.5 ps, as in release 2.3 (63.1 ps in release 2.6).
 
-Release 2.7 is commit 774a2cf. ``make signoff`` at 774a2cf ran from a clean
-checkout in 3 hours 35 minutes (runs/27_axi_ready_latch.rst, section Release
-run). It rebuilt the eight earlier layouts and the four of release 2.7 byte
+Release 2.7 is commit 774a2cf (tag v2.7). ``make signoff`` at 774a2cf ran
+from a clean checkout in 3 hours 35 minutes (runs/27_axi_ready_latch.rst,
+section Release run). It rebuilt the eight earlier layouts and the four of release 2.7 byte
 for byte, and signed off the four with the release bars::
 
    SIGNOFF PASS bwm-fast-lowpower-ready: 32 passed; not applicable: antenna, levels
